@@ -1,0 +1,167 @@
+Agave-RCE design review
+=======================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the block's own hazards. Each finding below was shown with a failing
+case, and the plan was fixed. A second review of the plan added S1 to S4. The
+last column names the bench run, the check or the layout run that covers the
+case; bench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``qry_ready`` low in phase 0, a query presented in phase 0 is
+       accepted a cycle later and answered 8 cycles after the request, over
+       the bound of 7.
+     - serious
+     - Queries read the station table in phases 3 and 0, ``qry_ready`` is
+       high whenever no query waits, and latency counts from the first cycle
+       of ``qry_valid``. The latency is 5 to 7.
+     - bench ``test=query``: queries presented in each phase, idle and
+       loaded; ``query_latency`` in ``test=workload``
+   * - R2
+     - 10 attempts and 10 successes give a ratio of 4096, which wraps to 0 in
+       12 bits, so the best loss-free rate loses probability every refresh.
+     - serious
+     - The ratio is 4095 when successes reach attempts, and an entry with
+       more successes than attempts counts as successes equal to attempts.
+     - bench ``test=hazard``: s = a, s > a, s = 0; mutants on the clamp
+   * - R3
+     - Event counters in clk_cfg sample every second core edge, so a
+       one-cycle core pulse on the other edge parity is never counted.
+     - serious
+     - Event counters are clk_core registers read by AXI over timed paths.
+       No one-cycle core pulse crosses, and core acknowledges are levels.
+     - bench ``test=reset``: counters against the model after core resets
+       released on both edge parities
+   * - R4
+     - With the clk_cfg reset alone in traffic, queries are answered from a
+       rate table in reset and refreshes rank from zero weights.
+     - serious
+     - ``CONTROL.ENABLE`` resets to 0 and stops queries, refreshes and
+       commands. Completions continue.
+     - bench ``test=reset``: clk_cfg reset alone in mid-traffic, both resets
+       released in each order
+   * - R5
+     - A gated register group whose enable is idle during reset (the
+       millisecond count, the scan pointer) keeps its old value through a
+       core reset.
+     - serious
+     - Every clock gate's enable is the group enable OR the domain's reset.
+     - bench ``test=reset`` from random start states (gate-level runs);
+       four-state reset simulation
+   * - R6
+     - 90 ps from the southwest port plus about 300 ps of LVT tree exceed the
+       350 ps insertion cap.
+     - serious
+     - Clock buffers are SLVT, 90 ps to the spine and 240 ps for the tree at
+       SS, clock wire model at M5 and M6 values.
+     - insertion delay script on the routed block at every corner
+   * - R7
+     - A hand-built trunk over about 70 clock gates leaves the gated branches
+       unbalanced, 84 ps of skew against the 80 ps cap.
+     - serious
+     - The tree builder makes the whole tree from the port; skew is measured
+       on every sink, gated leaves and SRAM clock pins included.
+     - skew script on the routed block at SS and FF
+   * - R8
+     - At ``LANES`` = 4 the probability is not ready for a write at *m*\ +9.
+     - moderate
+     - The write offset *W* depends on ``LANES`` (9 at 8 and 16, 13 at 4),
+       and the hazard rules are stated in *W*.
+     - bench ``test=hazard`` at the chosen ``LANES``; model at *W* = 13
+   * - R9
+     - A station-table parity error is rewritten with good parity by the next
+       refresh, so a corrupted slot map is used silently.
+     - moderate
+     - The refresh checks parity, writes neither row on an error, and counts
+       it. Queries answer the fallback chain until the station is
+       initialized.
+     - bench ``test=regs``: parity error injected with ``STA_CMD``
+   * - R10
+     - A synchronizer with asynchronous assertion drives synchronous-reset
+       flops at an arbitrary time, so flops near the root reset a cycle early.
+     - moderate
+     - Two plain flops; assertion and release are on the clock, and the reset
+       tree is timed.
+     - sign-off timing of the reset paths; bench ``test=reset`` at every
+       cycle offset
+   * - R11
+     - With ``scan_en`` held by case analysis in the flow, OpenSTA times no
+       edge through the clock gates and shift-mode hold is repaired nowhere.
+     - moderate
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free; only the
+       sign-off modes hold them.
+     - sign-off slack in mode ``shift``
+   * - R12
+     - "Ready low in phase 0" alone accepts records in phases 1, 2 and 3 of
+       one slot with one read to serve them.
+     - minor
+     - Ready is high in phases 1 to 3 only while no accepted record waits.
+     - bench ``test=query``: a record held valid through every phase
+   * - R13
+     - 175 x 135 um gives 53% at the estimated area, and scan flops add about
+       2.5 points after the floorplan.
+     - minor
+     - Core of about 177 x 136 um, with every flop counted at its scan flop's
+       area.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A probe count shared by all stations probes only one station when 16
+       stations are served in turn at a period of 16; the others never leave
+       slot 0.
+     - serious
+     - Each query is a probe query with probability 2\ :sup:`-k` from a
+       31-bit LFSR stepped per accepted query; seed, polynomial and
+       comparison are in the specification and the model.
+     - bench ``test=query``: 16 stations round robin, each probed
+   * - S2
+     - Six-bit counts cannot carry a block ack of up to 1,024 MPDUs;
+       saturating both fields reports a half-lost rate as perfect.
+     - serious
+     - The interface requires the MAC to shift attempts and successes right
+       by the same amount until the attempts fit.
+     - bench ``test=hazard``: scaled large aggregates
+   * - S3
+     - A 40 ps arrival difference between the two clock ports breaks
+       crossing paths repaired to zero hold slack, and block sign-off cannot
+       see it.
+     - serious
+     - The integration notes allow at most 20 ps between the clock ports,
+       and the SDC adds it to the setup and hold uncertainty between the
+       clocks in both directions.
+     - sign-off timing of the paths between the clocks
+   * - S4
+     - The clk_cfg reset clears the rate table under queries and refreshes
+       already in flight, so a response carries rate code 0 and a refresh
+       writes a false ranking.
+     - serious
+     - The clk_cfg reset clears ``CONTROL.ENABLE`` first and the rest of the
+       configuration only after 12 cycles of internal reset, longer than the
+       longest core pipeline. The minimum reset length includes the delay.
+     - bench ``test=reset``: clk_cfg reset with queries in flight

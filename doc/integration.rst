@@ -1,0 +1,114 @@
+Agave-RCE integration notes
+===========================
+
+Agave-RCE is delivered as a hard macro, ``agave_rce``, for placement three
+times in the SoC, once per radio. This note gives you what you need to place,
+connect, time and power it. Ports and registers are in :doc:`interface`.
+
+Hand-off views
+--------------
+
+``make handoff`` writes these views from the final layout into
+``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``agave_rce.gds``
+   * - Abstract
+     - ``agave_rce.lef``
+   * - Timing models
+     - ``agave_rce_ss.lib``, ``agave_rce_tt.lib``, ``agave_rce_ff.lib``
+   * - Netlist
+     - ``agave_rce.v``
+   * - Parasitics
+     - ``agave_rce.spef``
+   * - Constraints
+     - ``agave_rce_func.sdc``, ``agave_rce_shift.sdc``
+
+Each timing model is written in a session of its own with one corner loaded,
+from the constraints without the port driving cell, so the fast model carries
+the fast clock-to-output.
+
+Clocks
+------
+
+Both clock ports sit at the southwest corner of the macro, where the SoC's
+clock spine ends. ``clk_cfg`` must be divided from the ``clk_core`` source
+with rising edges aligned, because every path between the two clocks is timed
+as synchronous. The arrival of the two clocks at the macro's ports may differ
+by at most 20 ps at every corner. The block's constraints add this difference
+to the uncertainty between the two clocks in both directions, so a larger
+difference is not covered by the block's sign-off.
+
+The block's insertion delay from its clock port to its registers is at most
+350 ps, so that it balances with the MAC's port registers. The measured
+figures are in the run records.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` may be driven asynchronously; each enters a
+two-flop synchronizer. The clocks must run while a reset is asserted, and the
+minimum lengths in :doc:`interface` must be met. A reset of one domain alone
+is allowed and its effects are specified.
+
+Port budgets
+------------
+
+All budgets count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget inside the block
+   * - ``cmp_valid``, ``cmp_data``, ``ms_tick``
+     - clk_core
+     - input delay 500 ps
+   * - ``qry_valid``, ``qry_data``
+     - clk_core
+     - input delay 560 ps
+   * - ``cmp_ready``, ``cmp_done``, ``cmp_done_station``, ``qry_ready``,
+       ``rsp_valid``, ``rsp_data``
+     - clk_core
+     - output delay 625 ps
+   * - ``s_axi_*``
+     - clk_cfg
+     - input and output delay 1.25 ns
+
+Inputs are characterized with a ``BUFx4_ASAP7_75t_L`` driver and outputs with
+a 4 fF load.
+
+Pins
+----
+
+The completion and query links are on the east edge (queries on the upper
+half, completions on the lower), facing the MAC. AXI4-Lite and ``ms_tick`` are
+on the north edge. Resets and scan are on the west edge. Pin positions are in
+the LEF abstract.
+
+Power
+-----
+
+The macro's supply is a mesh on M8 and M9 over the whole block. The SoC feeds
+it on M9 at the feed points listed below, which the block's IR-drop analysis
+uses. The static drop budget of the block is 3% of the supply per rail, with
+2.5 mW per SRAM macro at full activity.
+
+Routing layers
+--------------
+
+Signals use M2 to M7. M8 and M9 inside the outline carry only the block's
+power mesh. The SoC may route over the macro on layers above M9 only.
+
+Scan
+----
+
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one
+clock domain. Shift them with ``scan_en`` and ``test_mode`` at 1 and both
+clocks at 10 ns. ``scan_en`` and ``test_mode`` must be 0 in functional mode.
