@@ -524,9 +524,10 @@ cycle out of reset. The clocks must run throughout.
      - 16 clk_cfg cycles
      - no AXI channel accepts and no response is valid; ``qry_ready`` low
        because ``CONTROL.ENABLE`` is 0
-     - ``CONTROL.ENABLE`` and the AXI slave at once; the command request at
-       once; the rest of the registers and the rate table after 12 cycles of
-       internal reset
+     - the AXI slave in the first cycle of internal reset;
+       ``CONTROL.ENABLE`` and the command request at the edge that ends that
+       cycle; the rest of the registers and the rate table at the edge that
+       ends internal cycle 13, so they hold their old values for 13 cycles
      - the core, both SRAMs, the event counters and ``STA_DATA``; queries and
        refreshes already started complete with the old configuration
 

@@ -349,10 +349,12 @@ reset, and every functional flop has a synchronous reset, because no ASAP7
 scan flop has an asynchronous one. The port-level behaviour, minimum lengths
 and what survives each reset are given in :doc:`interface`.
 
-The clk_cfg reset clears ``CONTROL.ENABLE`` in its first internal cycle, so
-the core stops starting new work at once. The rest of the configuration, the
-rate table and the command registers are cleared only after the internal
-reset has been held for 12 clk_cfg cycles (24 core cycles). The longest core
+The clk_cfg reset clears ``CONTROL.ENABLE`` at the end of its first internal
+cycle, so the core stops starting new work at once. The rest of the
+configuration, the rate table and the command registers are cleared only at
+the end of internal cycle 13, once the reset has been held for more than 12
+clk_cfg cycles (24 core cycles). The count is a shift register rather than a
+counter, so it needs no known start state. The longest core
 pipeline that reads configuration, the refresh from its due test to its
 station-table write, is 17 core cycles at *W* = 9 and 21 at *W* = 13, so work
 already started finishes with the old configuration.
