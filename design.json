@@ -12,6 +12,7 @@
     "rtl/rce_sampler.sv",
     "rtl/rce_refresh_ctl.sv",
     "rtl/rce_chain.sv",
+    "rtl/rce_schedule.sv",
     "rtl/rce_axi_slave.sv",
     "rtl/rce_regs.sv",
     "rtl/agave_rce.sv"

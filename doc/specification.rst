@@ -67,9 +67,8 @@ The number of refresh lanes is the parameter ``LANES`` of the top (4, 8 or
 16). Bank *b* holds slots 2\ *b* and 2\ *b*\ +1. At ``LANES`` = 8 each tile has
 one lane, which takes the tile's two slots in two consecutive cycles. At 16 a
 tile has two lanes and one pass, and at 4 one lane serves two adjacent banks
-in four passes. ``LANES`` is set from the first synthesis to come nearest
-50,000 cells; the value in force is the top's default and is recorded in the
-run records.
+in four passes. ``LANES`` was set from the first synthesis to come nearest
+50,000 cells. It is 4, so *W* is 13 (see the run record on sizing).
 
 Memories
 --------
