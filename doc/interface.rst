@@ -413,6 +413,9 @@ paths.
      - 0
      - rate-table entry *n*
 
+``CMP_COUNT`` and ``QRY_COUNT`` change at the end of the acceptance cycle,
+and ``REFRESH_COUNT`` at the end of the statistics write cycle of the refresh.
+
 Reading a write-only field returns 0. A write to a read-only register is
 ignored with OKAY. An address outside the map reads 0 and answers DECERR.
 
@@ -483,8 +486,8 @@ Outcomes where requests meet
        field. Work started 32 cycles or more after the write uses the new one.
    * - Station command during the core reset
      - The request stays high and the command is carried out after the reset.
-       A command that the core had started and not finished before the reset
-       is carried out again in full.
+       A command that the core had started, or finished without clk_cfg
+       having seen its acknowledge, is carried out again in full.
    * - Station command during the clk_cfg reset
      - The request is dropped. A command that the core has already started
        finishes with the old data, and it is not acknowledged. No command can

@@ -176,9 +176,10 @@ Due test
    unused and neither row is written.
 
 Parity
-   Each station-table bank holds even parity over its 64 bits. A row with a
-   parity error in either bank is not refreshed, neither row is written, and
-   ``PARITY_COUNT`` is incremented. The row keeps its bad parity until
+   Each station-table bank holds even parity over its 64 bits. While
+   ``CONTROL.ENABLE`` is 1 and no command is carried out in the slot, a row
+   with a parity error in either bank is not refreshed, neither row is
+   written, and ``PARITY_COUNT`` is incremented at the end of *t*\ +2. The row keeps its bad parity until
    software initializes the station again, so queries keep answering with the
    fallback chain (see below).
 
@@ -190,6 +191,8 @@ Refresh lane
      floor(*S* x 4096 / *A*), and
      *P'* = *P* + floor((*R* - *P*) x *w* / 16), where *w* is
      ``EWMA_WEIGHT`` (0 to 16) and floor rounds towards minus infinity.
+     ``EWMA_WEIGHT`` is sampled in *t*\ +1 and used for every slot of the
+     refresh.
 
    *P'* always lies between *P* and *R*, so it stays in 0 to 4095. The divider
    is a restoring divider pipelined at one slot per cycle, so there is no
@@ -277,7 +280,8 @@ Probe insertion
    placed as entry 0 when its per-attempt airtime is below that of *best*,
    and the entries are probe, *best*, *reliable*, slot 0; otherwise the
    entries are *best*, probe, *reliable*, slot 0. The probe entry has a retry
-   count of 1.
+   count of 1. When the probe slot equals *best* (a station with one valid
+   slot) the rule is applied as written, so that slot appears twice.
 
 Retry count
    Every other entry gets the largest *n* from 1 to ``RETRY_LIMIT`` with
@@ -289,7 +293,7 @@ Parity error
    A station-table row with a parity error in either bank is answered with
    slot 0 in all four entries, the rate code of rate-table entry 0, and retry
    counts from the rule above with that entry's airtime. No probe is inserted,
-   and ``PARITY_COUNT`` is incremented.
+   and ``PARITY_COUNT`` is incremented at the end of *r*\ +2.
 
 The rate code and airtime of a slot are those of the rate-table entry that
 the slot map names for it.
