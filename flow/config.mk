@@ -1,0 +1,69 @@
+# Agave-RCE flow settings
+
+export DESIGN_NAME = agave_rce
+export PLATFORM = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export PLATFORM_DIR = $(PROJECT_DIR)/build/platform/asap7
+
+# Design and constraints
+# The flow drops SDC_FILE after synthesis, so the tree step finds the
+# constraints to source again under FLOW_SDC.
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell jq -r '.files[]' $(PROJECT_DIR)/design.json))
+ifeq ($(strip $(VERILOG_FILES)),)
+  $(error no RTL files listed in $(PROJECT_DIR)/design.json)
+endif
+export SDC_FILE = $(PROJECT_DIR)/constraints/agave_rce_flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Corners
+# Synthesis maps at the slow corner, and every later stage repairs at both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# The stock adder map (FAx1, HAxp5) and the generic ABC pass give slow
+# arithmetic at 800 MHz, so both are left out.
+export SYNTH_HDL_FRONTEND = slang
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Floorplan
+export TARGET_UTILIZATION = 52
+export OUTLINE_RATIO = 1.3
+export CORE_MARGIN_UM = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export STATION_STRIP_UM = 40
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export HOLD_BUFFERS_PER_PIN = 5
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Rebuild a stage when one of its hooks changes
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/core_size.tcl $(FLOW_DIR)/scan_swap.tcl
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
+$(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/supplies.tcl
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/supplies.tcl
