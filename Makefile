@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: platform synth floorplan place place-report ci-place check-floorplan check-floorplan-rejects clean-flow
+.PHONY: platform synth floorplan place place-report cts route final ci-place check-floorplan check-floorplan-rejects clean-flow
 
 # Platform without the withdrawn SRAM shape
 platform: $(PLATFORM_COPY).stamp
@@ -33,6 +33,16 @@ floorplan: platform
 
 place: platform
 	$(ORFS) place
+
+cts: platform
+	$(ORFS) cts
+
+route: platform
+	$(ORFS) route
+
+# Fill, final report and GDS
+final: platform
+	$(ORFS) finish
 
 # Timing of mode func at the slow corner, congestion and a picture
 place-report: place
@@ -65,3 +75,5 @@ check-floorplan-rejects: platform
 
 clean-flow:
 	rm -rf $(WORK)
+
+include project.mk

@@ -17,3 +17,21 @@ without fill.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - :doc:`2026-12-25-size-and-place` (``LANES`` 8)
+     - before ``b63c15c``
+     - detailed placement
+     - +0.145
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`2026-12-25-size-and-place` (``LANES`` 4)
+     - ``f930753``
+     - detailed placement
+     - +0.061
+     - 0
+     - not run
+     - 0 (trial)
+     - not run
+     - 8,444
