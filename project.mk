@@ -1,5 +1,7 @@
 # Agave-RCE project targets
 
+include scripts/checks.mk
+
 .PHONY: ci
 
 # Landing checks, as CI runs them

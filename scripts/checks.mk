@@ -1,0 +1,84 @@
+# Project checks beyond sign-off
+
+CHECK_THREADS = 3
+CHECK_RESULTS = build/flow/results/asap7/agave_rce/base
+CHECK_OUT = build/checks
+CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
+
+.PHONY: checks checks-selftest check-clock-tree check-clock-tree-selftest check-vt-share check-vt-share-selftest \
+	check-no-256x128 check-no-256x128-selftest scan-shift scan-shift-selftest
+
+checks: check-clock-tree check-vt-share check-no-256x128 scan-shift
+
+checks-selftest: check-clock-tree-selftest check-vt-share-selftest check-no-256x128-selftest scan-shift-selftest
+
+# Insertion delay and skew at every corner and mode
+check-clock-tree:
+	CHECK_THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD) scripts/check_clock_tree.tcl
+
+# A placed database has no tree, and the routed one must fail a tenth of the limits
+check-clock-tree-selftest:
+	mkdir -p $(CHECK_OUT)/selftest
+	if CHECK_DB=$(CHECK_RESULTS)/3_3_place_gp.odb $(CHECK_OPENROAD) scripts/check_clock_tree.tcl \
+		> $(CHECK_OUT)/selftest/clock_tree_placed.log 2>&1; then \
+		cat $(CHECK_OUT)/selftest/clock_tree_placed.log; echo "check-clock-tree-selftest: the placed database passed"; exit 1; \
+	fi
+	grep "FAIL no clock tree is built" $(CHECK_OUT)/selftest/clock_tree_placed.log
+	if CLOCK_TREE_LIMITS_PS="35 8" CHECK_THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD) scripts/check_clock_tree.tcl \
+		> $(CHECK_OUT)/selftest/clock_tree_tight.log 2>&1; then \
+		cat $(CHECK_OUT)/selftest/clock_tree_tight.log; echo "check-clock-tree-selftest: a tenth of the limits passed"; exit 1; \
+	fi
+	grep "FAIL worst insertion" $(CHECK_OUT)/selftest/clock_tree_tight.log
+	@echo "check-clock-tree-selftest: PASS, the check fails without a tree and at a tenth of the limits"
+
+# SLVT share of the standard cells
+check-vt-share:
+	$(CHECK_OPENROAD) scripts/check_vt_share.tcl
+
+# The same database with every cell moved to SLVT must fail
+check-vt-share-selftest:
+	mkdir -p $(CHECK_OUT)/selftest
+	CASE_SOURCE_DB=$(CHECK_RESULTS)/6_final.odb CASE_TARGET_DB=$(CHECK_OUT)/selftest/all_slvt.odb \
+		$(CHECK_OPENROAD) tests/cases/vt_all_slvt.tcl
+	if CHECK_DB=$(CHECK_OUT)/selftest/all_slvt.odb $(CHECK_OPENROAD) scripts/check_vt_share.tcl \
+		> $(CHECK_OUT)/selftest/vt_share.log 2>&1; then \
+		cat $(CHECK_OUT)/selftest/vt_share.log; echo "check-vt-share-selftest: an all-SLVT database passed"; exit 1; \
+	fi
+	grep "FAIL SLVT" $(CHECK_OUT)/selftest/vt_share.log
+	@echo "check-vt-share-selftest: PASS, the check fails on an all-SLVT database"
+
+# No 256x128 in the netlists, layout and platform copy
+check-no-256x128:
+	scripts/check_no_256x128.sh
+
+# A list with a missing file and a netlist that holds the shape must fail
+check-no-256x128-selftest:
+	mkdir -p $(CHECK_OUT)/selftest
+	if scripts/check_no_256x128.sh $$(grep -v '^#' tests/cases/no_256x128_inputs.txt) \
+		> $(CHECK_OUT)/selftest/no_256x128.log 2>&1; then \
+		cat $(CHECK_OUT)/selftest/no_256x128.log; echo "check-no-256x128-selftest: the bad inputs passed"; exit 1; \
+	fi
+	grep "FAIL build/checks/selftest/absent.v is missing" $(CHECK_OUT)/selftest/no_256x128.log
+	grep "FAIL tests/cases/netlist_with_256x128.v names fakeram_256x128" $(CHECK_OUT)/selftest/no_256x128.log
+	@echo "check-no-256x128-selftest: PASS, the check fails on a missing file and on the shape"
+
+# Shift a pattern through every chain of the final netlist
+scan-shift:
+	scripts/scan_shift_sim.sh
+
+# A cut chain must fail the trace, and a flop that captures D must fail the shift
+scan-shift-selftest:
+	mkdir -p $(CHECK_OUT)/selftest
+	tclsh tests/cases/scan_fault.tcl cut $(CHECK_RESULTS)/6_final.v $(CHECK_OUT)/selftest/scan_cut.v
+	if SCAN_SHIFT_DIR=$(CHECK_OUT)/selftest/scan_cut scripts/scan_shift_sim.sh $(CHECK_OUT)/selftest/scan_cut.v \
+		> $(CHECK_OUT)/selftest/scan_cut.log 2>&1; then \
+		cat $(CHECK_OUT)/selftest/scan_cut.log; echo "scan-shift-selftest: a cut chain passed"; exit 1; \
+	fi
+	grep "FAIL chain .* is broken" $(CHECK_OUT)/selftest/scan_cut.log
+	tclsh tests/cases/scan_fault.tcl tied $(CHECK_RESULTS)/6_final.v $(CHECK_OUT)/selftest/scan_tied.v
+	if SCAN_SHIFT_DIR=$(CHECK_OUT)/selftest/scan_tied scripts/scan_shift_sim.sh $(CHECK_OUT)/selftest/scan_tied.v \
+		> $(CHECK_OUT)/selftest/scan_tied.log 2>&1; then \
+		cat $(CHECK_OUT)/selftest/scan_tied.log; echo "scan-shift-selftest: a flop with scan_en held low passed"; exit 1; \
+	fi
+	grep "scan_shift: FAIL 1 of 8 chains" $(CHECK_OUT)/selftest/scan_tied.log
+	@echo "scan-shift-selftest: PASS, the check fails on a cut chain and on a flop that does not shift"
