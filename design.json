@@ -30,7 +30,19 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards +seed=2",
+      "+test=queries +seed=3",
+      "+test=sampling +seed=4",
+      "+test=resets +seed=5",
+      "+test=command_resets +seed=6",
+      "+test=registers +seed=7",
+      "+test=enable_parity +seed=8",
+      "+test=hazards +seed=9",
+      "+test=resets +seed=10",
+      "+test=queries +seed=11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rce_model.sv",

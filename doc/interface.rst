@@ -518,7 +518,7 @@ cycle out of reset. The clocks must run throughout.
        SRAM access; ``STATUS`` bit 0 high, and AXI accesses that need the
        core answer SLVERR
      - phase counter (phase 0 in the first cycle out of reset), scan (station
-       0 first), millisecond count, probe LFSR (state 1), event counters,
+       0 first), millisecond count, probe LFSR (state 0x6A09E667), event counters,
        ``STA_DATA``, every pipeline and handshake; records, queries and
        refreshes in flight are dropped (no ``cmp_done``, no ``rsp_valid``)
      - both SRAMs (statistics and station table), every clk_cfg register,
@@ -526,7 +526,8 @@ cycle out of reset. The clocks must run throughout.
    * - ``rst_cfg_n``
      - 16 clk_cfg cycles
      - no AXI channel accepts and no response is valid; ``qry_ready`` low
-       because ``CONTROL.ENABLE`` is 0
+       from the second internal cycle on, because ``CONTROL.ENABLE`` is then
+       0
      - the AXI slave in the first cycle of internal reset;
        ``CONTROL.ENABLE`` and the command request at the edge that ends that
        cycle; the rest of the registers and the rate table at the edge that

@@ -45,7 +45,7 @@ module rce_chain (
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
-      ready_state <= 1'b0;
+      ready_state <= 1'b1;
     end else begin
       pending <= pending_next;
       ready_state <= !(pending_next & (next_phase == 2'd1 || next_phase == 2'd2));

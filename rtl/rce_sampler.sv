@@ -28,7 +28,7 @@ module rce_sampler (
 
   always_ff @(posedge lfsr_clk) begin
     if (rst) begin
-      lfsr <= 31'd1;
+      lfsr <= 31'h6A09_E667;
     end else begin
       lfsr <= {lfsr[29:0], lfsr[30] ^ lfsr[27]};
     end
