@@ -55,7 +55,11 @@ if {$::rce_mode eq "func"} {
 }
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing models are written without the driving cell, because
+# write_timing_model counts its delay into every arc.
+if {![info exists ::rce_timing_model]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port groups by clock

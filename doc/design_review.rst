@@ -29,7 +29,7 @@ First review
      - Queries read the station table in phases 3 and 0, ``qry_ready`` is
        high whenever no query waits, and latency counts from the first cycle
        of ``qry_valid``. The latency is 5 to 7.
-     - bench ``test=query``: queries presented in each phase, idle and
+     - bench ``test=queries``: queries presented in each phase, idle and
        loaded; ``query_latency`` in ``test=workload``
    * - R2
      - 10 attempts and 10 successes give a ratio of 4096, which wraps to 0 in
@@ -37,14 +37,14 @@ First review
      - serious
      - The ratio is 4095 when successes reach attempts, and an entry with
        more successes than attempts counts as successes equal to attempts.
-     - bench ``test=hazard``: s = a, s > a, s = 0; mutants on the clamp
+     - bench ``test=hazards``: s = a, s > a, s = 0; mutants on the clamp
    * - R3
      - Event counters in clk_cfg sample every second core edge, so a
        one-cycle core pulse on the other edge parity is never counted.
      - serious
      - Event counters are clk_core registers read by AXI over timed paths.
        No one-cycle core pulse crosses, and core acknowledges are levels.
-     - bench ``test=reset``: counters against the model after core resets
+     - bench ``test=resets``: counters against the model after core resets
        released on both edge parities
    * - R4
      - With the clk_cfg reset alone in traffic, queries are answered from a
@@ -52,15 +52,16 @@ First review
      - serious
      - ``CONTROL.ENABLE`` resets to 0 and stops queries, refreshes and
        commands. Completions continue.
-     - bench ``test=reset``: clk_cfg reset alone in mid-traffic, both resets
-       released in each order
+     - bench ``test=resets``: clk_cfg reset alone in mid-traffic, both resets
+       released in each order; ``test=enable_parity``: ENABLE 0 in
+       mid-traffic
    * - R5
      - A gated register group whose enable is idle during reset (the
        millisecond count, the scan pointer) keeps its old value through a
        core reset.
      - serious
      - Every clock gate's enable is the group enable OR the domain's reset.
-     - bench ``test=reset`` from random start states (gate-level runs);
+     - bench ``test=resets`` from random start states (gate-level runs);
        four-state reset simulation
    * - R6
      - 90 ps from the southwest port plus about 300 ps of LVT tree exceed the
@@ -81,7 +82,8 @@ First review
      - moderate
      - The write offset *W* depends on ``LANES`` (9 at 8 and 16, 13 at 4),
        and the hazard rules are stated in *W*.
-     - bench ``test=hazard`` at the chosen ``LANES``; model at *W* = 13
+     - bench ``test=hazards`` at ``LANES`` = 4 (*W* = 13), with a second
+       model at *W* = 9 on the same stimulus
    * - R9
      - A station-table parity error is rewritten with good parity by the next
        refresh, so a corrupted slot map is used silently.
@@ -89,15 +91,16 @@ First review
      - The refresh checks parity, writes neither row on an error, and counts
        it. Queries answer the fallback chain until the station is
        initialized.
-     - bench ``test=regs``: parity error injected with ``STA_CMD``
+     - bench ``test=enable_parity``: parity errors injected with ``STA_CMD``
+       on each word
    * - R10
      - A synchronizer with asynchronous assertion drives synchronous-reset
        flops at an arbitrary time, so flops near the root reset a cycle early.
      - moderate
      - Two plain flops; assertion and release are on the clock, and the reset
        tree is timed.
-     - sign-off timing of the reset paths; bench ``test=reset`` at every
-       cycle offset
+     - sign-off timing of the reset paths; bench ``test=resets`` and
+       ``test=command_resets`` at every cycle offset of a command
    * - R11
      - With ``scan_en`` held by case analysis in the flow, OpenSTA times no
        edge through the clock gates and shift-mode hold is repaired nowhere.
@@ -110,7 +113,7 @@ First review
        one slot with one read to serve them.
      - minor
      - Ready is high in phases 1 to 3 only while no accepted record waits.
-     - bench ``test=query``: a record held valid through every phase
+     - bench ``test=queries``: a record held valid from every phase
    * - R13
      - 175 x 135 um gives 53% at the estimated area, and scan flops add about
        2.5 points after the floorplan.
@@ -139,14 +142,17 @@ Second review
      - Each query is a probe query with probability 2\ :sup:`-k` from a
        31-bit LFSR stepped per accepted query; seed, polynomial and
        comparison are in the specification and the model.
-     - bench ``test=query``: 16 stations round robin, each probed
+     - bench ``test=sampling``: 16 stations round robin, each probed at
+       between half and twice the nominal rate (10 to 22 times in 256
+       queries)
    * - S2
      - Six-bit counts cannot carry a block ack of up to 1,024 MPDUs;
        saturating both fields reports a half-lost rate as perfect.
      - serious
      - The interface requires the MAC to shift attempts and successes right
        by the same amount until the attempts fit.
-     - bench ``test=hazard``: scaled large aggregates
+     - bench ``test=hazards``: scaled large aggregates within 3% of the true
+       ratio
    * - S3
      - A 40 ps arrival difference between the two clock ports breaks
        crossing paths repaired to zero hold slack, and block sign-off cannot
@@ -164,4 +170,4 @@ Second review
      - The clk_cfg reset clears ``CONTROL.ENABLE`` first and the rest of the
        configuration only after 12 cycles of internal reset, longer than the
        longest core pipeline. The minimum reset length includes the delay.
-     - bench ``test=reset``: clk_cfg reset with queries in flight
+     - bench ``test=resets``: clk_cfg reset with queries in flight

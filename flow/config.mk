@@ -56,6 +56,20 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
+# Clock tree
+# The tree is built with SLVT buffers, and timing is repaired once the
+# constraints have been read again against the built tree. Hold is repaired
+# with a margin from here on, because timing at the SoC level reads a few
+# picoseconds worse than the block alone.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_finish.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -67,3 +81,5 @@ $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/supplies.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/supplies.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/clock_tree_setup.tcl $(FLOW_DIR)/clock_tree_finish.tcl $(FLOW_SDC)
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(FLOW_DIR)/final_setup.tcl
