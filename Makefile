@@ -5,6 +5,9 @@ NUM_CORES ?= 8
 PLATFORM_COPY = build/platform/asap7
 WORK = $(CURDIR)/build/flow
 LOGS = $(WORK)/logs/asap7/agave_rce/base
+RESULTS = $(WORK)/results/asap7/agave_rce/base
+ECO_RESULTS = $(WORK)/results/asap7/agave_rce/eco
+HANDOFF = $(CURDIR)/build/handoff
 
 # Cells kept out of mapping and repair
 # The platform sets this list with '=', so only the command line can extend
@@ -15,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: platform synth floorplan place place-report cts route final ci-place check-floorplan check-floorplan-rejects clean-flow
+.PHONY: platform synth floorplan place place-report cts route final final-timing eco handoff ci-place check-floorplan check-floorplan-rejects clean-flow
 
 # Platform without the withdrawn SRAM shape
 platform: $(PLATFORM_COPY).stamp
@@ -43,6 +46,45 @@ route: platform
 # Fill, final report and GDS
 final: platform
 	$(ORFS) finish
+
+# Setup and hold of each mode at the slow and fast corners, one session each
+final-timing: final
+	for mode in func shift; do \
+		for corner in SS FF; do \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/corner_timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$${corner} \
+				TIMING_MODE=$$mode TIMING_CORNER=$$corner || exit 1; \
+		done; \
+	done
+
+# Timing ECO on the routed block, written as the flow variant eco
+# The final report and the GDS of the variant come from the stock steps.
+eco: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_SOURCE=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Views for the SoC, from the block after the ECO
+handoff: eco
+	$(MAKE) --no-print-directory $(HANDOFF)/agave_rce.gds
+
+$(HANDOFF)/agave_rce.gds: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/agave_rce_flow.sdc
+	mkdir -p $(HANDOFF)
+	for corner in SS TT FF; do \
+		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_liberty_$$corner \
+			HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$$corner HANDOFF_MODE=func || exit 1; \
+	done
+	for mode in func shift; do \
+		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+			HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=constraints HANDOFF_CORNER=SS HANDOFF_MODE=$$mode || exit 1; \
+	done
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_lef \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=abstract HANDOFF_CORNER=TT HANDOFF_MODE=func
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/agave_rce.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/agave_rce.spef
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/agave_rce.gds
 
 # Timing of mode func at the slow corner, congestion and a picture
 place-report: place

@@ -57,13 +57,21 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # Clock tree
-# The tree is built with SLVT buffers, and timing is repaired once the
-# constraints have been read again against the built tree. Hold is repaired
-# with a margin from here on, because timing at the SoC level reads a few
-# picoseconds worse than the block alone.
+# The tree is built with SLVT buffers from the southwest ports. Clock gates
+# whose registers spread wide are split into local copies first, and the
+# finished tree gets a buffer at each port, early leaves delayed to within
+# the window of the latest sink, and clk_cfg delayed to clk_core's mean
+# arrival. Timing is then repaired against the constraints read again on
+# the built tree. Hold is repaired with a margin from here on, because
+# timing at the SoC level reads a few picoseconds worse than the block alone.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_finish.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CLOCK_GATE_SINKS = 48
+export CLOCK_GATE_SPAN_UM = 40
+export CLOCK_PORT_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_LEAF_WINDOW_PS = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 
