@@ -341,6 +341,120 @@ module agave_rce_tb;
     return text;
   endfunction
 
+  // Product bits of the retry rule that have decided a count, per entry and multiple. A bit counts below when it is set in
+  // n x airtime and the quarter budget lies less than its weight under the product, and at when it is clear and the quarter
+  // lies less than its weight over the product, with n the answer. Either way a stuck bit would change the count.
+  logic [12:0] retry_below [4][8];
+  logic [12:0] retry_at [4][8];
+  logic [12:0] reachable_below [8];
+  logic [12:0] reachable_at [8];
+
+  initial begin
+    int product;
+    for (int n = 0; n < 8; n++) begin
+      reachable_below[n] = '0;
+      reachable_at[n] = '0;
+      for (int e = 0; e < 4; e++) begin
+        retry_below[e][n] = '0;
+        retry_at[e][n] = '0;
+      end
+    end
+    for (int n = 1; n <= 7; n++) begin
+      for (int air = 1; air < 1024; air++) begin
+        product = n * air;
+        reachable_below[n] = reachable_below[n] | 13'(product);
+        if (n >= 2) reachable_at[n] = reachable_at[n] | ~13'(product);
+      end
+    end
+  end
+
+  // Count the bits that one entry decides, and record them if asked
+  function automatic int retry_bits(input int entry, input int air, input int quarter, input int limit, input bit record);
+    int product;
+    int fresh;
+    fresh = 0;
+    for (int n = 1; n <= limit && air > 0; n++) begin
+      product = n * air;
+      for (int b = 0; b < 13; b++) begin
+        if (product[b] && quarter < product && quarter >= product - (1 << b) && !retry_below[entry][n][b]) begin
+          fresh++;
+          if (record) retry_below[entry][n][b] = 1'b1;
+        end
+        if (!product[b] && n >= 2 && quarter >= product && quarter < product + (1 << b) && (n == limit || quarter < product + air) &&
+            !retry_at[entry][n][b]) begin
+          fresh++;
+          if (record) retry_at[entry][n][b] = 1'b1;
+        end
+      end
+    end
+    return fresh;
+  endfunction
+
+  // New bits that an airtime would give with quarters one below and at each of its multiples
+  function automatic int retry_gain(input int entry, input int air);
+    int gain;
+    gain = 0;
+    for (int n = 1; n <= 7; n++) gain += retry_bits(entry, air, n * air - 1, 7, 1'b0) + retry_bits(entry, air, n * air, 7, 1'b0);
+    return gain;
+  endfunction
+
+  function automatic int richest_airtime(input int entry, input int bound);
+    int best;
+    int candidate;
+    best = between(1, bound);
+    for (int i = 0; i < 16; i++) begin
+      candidate = between(1, bound);
+      if (retry_gain(entry, candidate) > retry_gain(entry, best)) best = candidate;
+    end
+    return best;
+  endfunction
+
+  function automatic int retry_bits_left();
+    int left;
+    left = 0;
+    for (int e = 0; e < 4; e++) begin
+      for (int n = 1; n <= 7; n++) left += $countones(reachable_below[n] & ~retry_below[e][n]) + $countones(reachable_at[n] & ~retry_at[e][n]);
+    end
+    return left;
+  endfunction
+
+  function automatic logic retry_bits_covered();
+    return retry_bits_left() == 0;
+  endfunction
+
+  // Airtime of an entry of a station's chain without a probe: best, second, reliable and slot 0
+  function automatic int entry_airtime(input int station, input int entry);
+    logic [127:0] row;
+    logic [3:0] slot;
+    row = model.row_mem[station];
+    case (entry)
+      0: slot = row[51:48];
+      1: slot = row[55:52];
+      2: slot = row[59:56];
+      default: slot = 4'd0;
+    endcase
+    return int'(model.airtime(row, slot));
+  endfunction
+
+  // Record the product bits that a checked response decided
+  function automatic void count_retry_bits();
+    logic [127:0] row;
+    int air;
+    logic probe_entry;
+    for (int i = 0; i < 4; i++) begin
+      if (model.qp_valid[i] && model.qp_read[i] + 4 == model.cycle) begin
+        row = model.qp_row[i];
+        for (int e = 0; e < 4; e++) begin
+          if (model.parity_bad(row)) air = int'(model.rate_table[0][19:10]);
+          else air = int'(model.airtime(row, m_rsp_data[17 * e +: 4]));
+          // Skip entries 0 and 1 of a probe query, since one of them has a fixed count
+          probe_entry = model.qp_probe[i] && !model.parity_bad(row) && e < 2;
+          if (!probe_entry) void'(retry_bits(e, air, int'(model.qp_budget[i]) >> 2, int'(model.qp_limit[i]), 1'b1));
+        end
+      end
+    end
+  endfunction
+
   function automatic void compare_outputs();
     longint value;
     if (cmp_ready !== m_cmp_ready) fail($sformatf("cmp_ready is %b, expected %b (phase %0d)", cmp_ready, m_cmp_ready, model.phase));
@@ -354,6 +468,7 @@ module agave_rce_tb;
     if (m_rsp_valid && m_rsp_known) begin
       if (rsp_data !== m_rsp_data) fail($sformatf("rsp_data is%s, expected%s", describe_chain(rsp_data), describe_chain(m_rsp_data)));
       checked_responses++;
+      count_retry_bits();
     end
     if (s_axi_awready !== m_awready) fail($sformatf("s_axi_awready is %b, expected %b", s_axi_awready, m_awready));
     if (s_axi_wready !== m_wready) fail($sformatf("s_axi_wready is %b, expected %b", s_axi_wready, m_wready));
@@ -371,6 +486,21 @@ module agave_rce_tb;
         fail($sformatf("s_axi_rdata is %0d, expected %0d to %0d", value, m_rdata_low, m_rdata_high));
       end
     end
+  endfunction
+
+  // Write channels met waiting on each other, for the coverage check of the channel test
+  longint data_waits_on_address = 0;
+  longint address_waits_on_data = 0;
+  longint data_waits_on_response = 0;
+  longint address_waits_on_response = 0;
+  longint channels_together = 0;
+
+  function automatic void count_write_waits();
+    if (s_axi_wvalid && !s_axi_wready && model.w_held && !model.aw_held) data_waits_on_address++;
+    if (s_axi_awvalid && !s_axi_awready && model.aw_held && !model.w_held) address_waits_on_data++;
+    if (s_axi_wvalid && !s_axi_wready && model.bvalid && !model.w_held) data_waits_on_response++;
+    if (s_axi_awvalid && !s_axi_awready && model.bvalid && !model.aw_held) address_waits_on_response++;
+    if (aw_fire && w_fire) channels_together++;
   endfunction
 
   function automatic void bookkeeping();
@@ -393,6 +523,7 @@ module agave_rce_tb;
         checked_axi++;
       end
       if (b_fire) checked_axi++;
+      if (!model.cfg_reset) count_write_waits();
     end
 
     if (model.core_reset) begin
@@ -782,6 +913,73 @@ module agave_rce_tb;
     response = axi_abort ? 2'bxx : r_resp_seen;
   endtask
 
+  // Writes in a stream, each channel driven on its own. A gap is the count of clk_cfg edges that its channel waits before the write's
+  // transfer, counted from the previous transfer on that channel.
+  typedef struct packed {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    logic [7:0]  aw_gap;
+    logic [7:0]  w_gap;
+    logic [7:0]  b_gap;
+  } stream_write_t;
+
+  task automatic axi_write_stream(input stream_write_t writes [$], output logic [1:0] responses [$]);
+    longint start;
+    cfg_align();
+    start = now();
+    responses.delete();
+    fork
+
+      // Address channel
+      begin
+        foreach (writes[i]) begin
+          repeat (int'(writes[i].aw_gap)) cfg_step();
+          s_axi_awaddr = writes[i].address;
+          s_axi_awvalid = 1'b1;
+          do begin
+            cfg_step();
+            if (now() - start > 8000) fail($sformatf("address of stream write %0d never accepted", i));
+          end while (!aw_fire);
+          s_axi_awvalid = 1'b0;
+          s_axi_awaddr = 12'(random32());
+        end
+      end
+
+      // Data channel
+      begin
+        foreach (writes[i]) begin
+          repeat (int'(writes[i].w_gap)) cfg_step();
+          s_axi_wdata = writes[i].data;
+          s_axi_wstrb = writes[i].strobe;
+          s_axi_wvalid = 1'b1;
+          do begin
+            cfg_step();
+            if (now() - start > 8000) fail($sformatf("data of stream write %0d never accepted", i));
+          end while (!w_fire);
+          s_axi_wvalid = 1'b0;
+          s_axi_wdata = random32();
+          s_axi_wstrb = 4'(random32());
+        end
+      end
+
+      // Response channel
+      begin
+        foreach (writes[i]) begin
+          s_axi_bready = 1'b0;
+          repeat (int'(writes[i].b_gap)) cfg_step();
+          s_axi_bready = 1'b1;
+          do begin
+            cfg_step();
+            if (now() - start > 8000) fail($sformatf("response of stream write %0d never came", i));
+          end while (!b_fire);
+          responses.push_back(b_seen);
+        end
+        s_axi_bready = 1'b0;
+      end
+    join
+  endtask
+
   task automatic write_reg(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
     logic [1:0] response;
     axi_write(address, data, strobe, response);
@@ -813,6 +1011,21 @@ module agave_rce_tb;
     write_reg(CONTROL, 32'd0);
     step(40);
     configure(interval, weight, period, limit);
+    step(32);
+    write_reg(CONTROL, 32'd1);
+  endtask
+
+  // Give the rate table random airtimes from 1 to bound with the core idle, or the planned ones for a bound of 0. Entry 0
+  // takes the airtime first, since every station maps slot 0 to it.
+  task automatic load_airtimes(input int bound, input int first);
+    logic [31:0] word;
+    write_reg(CONTROL, 32'd0);
+    step(40);
+    for (int i = 0; i < 32; i++) begin
+      word = rate_word[i];
+      if (bound > 0) word[19:10] = 10'((i == 0) ? first : between(1, bound));
+      write_reg(RATE + 12'(4 * i), word);
+    end
     step(32);
     write_reg(CONTROL, 32'd1);
   endtask
@@ -1149,6 +1362,11 @@ module agave_rce_tb;
     int air;
     logic [127:0] row;
     int periods [4];
+    int bounds [4];
+    int limit;
+    int budget;
+    int loads;
+    int candidate;
     cycle_limit = 80000;
     setup(0, 4, 2, 4);
     cmp_random = 1'b1;
@@ -1221,6 +1439,44 @@ module agave_rce_tb;
     end
     write_reg(RETRY_LIMIT, 32'd4);
     report("retry limits and budget edges");
+
+    // Small airtimes, with quarter budgets one below and at each multiple of an entry's airtime, until every bit of every
+    // product has decided a retry count in each entry. Probing is off, so that all four entries take the retry rule.
+    write_reg(SAMPLE_PERIOD, 32'd0);
+    bounds = '{63, 15, 1023, 255};
+    loads = 0;
+    $display("test %s: %0d product bits of the retry rule left before the airtime sweep", test, retry_bits_left());
+    while (!retry_bits_covered() && loads < 48) begin
+      load_airtimes(bounds[loads % 4], richest_airtime(3, bounds[loads % 4]));
+      limit = (loads % 2 == 0) ? 7 : between(0, 6);
+      write_reg(RETRY_LIMIT, 32'(limit));
+      step(40);
+      for (int k = 0; k < 8; k++) begin
+        station = pick_station();
+        for (int tries = 0; tries < 8; tries++) begin
+          candidate = pick_station();
+          if (retry_gain(k % 4, entry_airtime(candidate, k % 4)) > retry_gain(k % 4, entry_airtime(station, k % 4))) station = candidate;
+        end
+        air = entry_airtime(station, k % 4);
+        for (int n = 1; n <= 7; n++) begin
+          for (int side = -1; side <= 0; side++) begin
+            budget = 4 * (n * air + side) + below(4);
+            if (budget < 0) budget = 0;
+            if (budget > 65535) budget = 65535;
+            qry_plan.push_back('{query: {16'(budget), 8'(station)}, at: 64'(now())});
+            step(2);
+          end
+        end
+      end
+      traffic_off();
+      loads++;
+      $display("test %s: airtimes up to %0d at RETRY_LIMIT %0d, %0d product bits left", test, bounds[(loads - 1) % 4], limit, retry_bits_left());
+    end
+    if (!retry_bits_covered()) fail($sformatf("%0d product bits never decided a retry count", retry_bits_left()));
+    load_airtimes(0, 0);
+    write_reg(RETRY_LIMIT, 32'd4);
+    write_reg(SAMPLE_PERIOD, 32'd2);
+    report($sformatf("every product bit of the retry rule, in %0d rate tables", loads));
 
     // Probe insertion at several sample periods
     periods = '{1, 0, 3, 2};
@@ -1461,11 +1717,29 @@ module agave_rce_tb;
 
   // Registers and the AXI4-Lite slave
 
+  // Register value after a write with byte strobes
+  function automatic logic [31:0] with_strobe(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] result;
+    result = old;
+    for (int b = 0; b < 4; b++) begin
+      if (strobe[b]) result[8 * b +: 8] = data[8 * b +: 8];
+    end
+    return result;
+  endfunction
+
   task automatic test_registers();
     logic [31:0] value;
     logic [1:0] response;
     logic [11:0] address;
     logic [11:0] rw [$];
+    logic [31:0] image [32];
+    stream_write_t writes [$];
+    stream_write_t write;
+    logic [1:0] responses [$];
+    logic [1:0] expected [$];
+    logic [31:0] touched;
+    int count;
+    int entry;
     cycle_limit = 60000;
     power_up();
 
@@ -1570,6 +1844,67 @@ module agave_rce_tb;
     report("write and read of one register together");
     write_reg(CONTROL, 32'd0);
     step(40);
+
+    // Write streams in five orders: data ahead of its address, address ahead of its data, both together, both held behind a
+    // response that waits for bready, and random gaps. Each stream ends with a read-back of the entries that it wrote.
+    for (int i = 0; i < 32; i++) begin
+      image[i] = random32();
+      write_reg(RATE + 12'(4 * i), image[i]);
+    end
+    for (int round = 0; round < 40; round++) begin
+      writes.delete();
+      expected.delete();
+      touched = '0;
+      count = between(2, 5);
+      for (int i = 0; i < count; i++) begin
+        entry = below(32);
+        write.address = RATE + 12'(4 * entry);
+        write.data = random32();
+        write.strobe = (below(3) == 0) ? 4'(random32()) : 4'hF;
+        write.aw_gap = 8'd0;
+        write.w_gap = 8'd0;
+        write.b_gap = 8'd0;
+        case (round % 5)
+          0: write.aw_gap = 8'(between(1, 4));
+          1: write.w_gap = 8'(between(1, 4));
+          3: write.b_gap = 8'(between(1, 6));
+          4: begin
+            write.aw_gap = 8'(below(4));
+            write.w_gap = 8'(below(4));
+            write.b_gap = 8'(below(4));
+          end
+          default: ;
+        endcase
+
+        // Send one write in eight outside the map, for a DECERR among the responses
+        if (below(8) == 0) begin
+          write.address = 12'(between('h200, 'hFFF));
+          expected.push_back(2'b11);
+        end else begin
+          image[entry] = with_strobe(image[entry], write.data, write.strobe);
+          touched[entry] = 1'b1;
+          expected.push_back(2'b00);
+        end
+        writes.push_back(write);
+      end
+      axi_write_stream(writes, responses);
+      if (responses.size() != writes.size()) fail($sformatf("%0d write responses for a stream of %0d writes", responses.size(), writes.size()));
+      foreach (responses[i]) begin
+        if (responses[i] !== expected[i]) fail($sformatf("write %0d of a stream answered %0d, expected %0d", i, responses[i], expected[i]));
+      end
+      for (int i = 0; i < 32; i++) begin
+        if (touched[i]) begin
+          read_reg(RATE + 12'(4 * i), value);
+          if (value !== image[i]) fail($sformatf("RATE%0d reads 0x%08h after a write stream, expected 0x%08h", i, value, image[i]));
+        end
+      end
+    end
+    $display("test %s: data waited on its address %0d times, address on its data %0d, data on a response %0d, address on a response %0d, both taken together %0d",
+             test, data_waits_on_address, address_waits_on_data, data_waits_on_response, address_waits_on_response, channels_together);
+    if (data_waits_on_address == 0 || address_waits_on_data == 0 || data_waits_on_response == 0 || address_waits_on_response == 0 || channels_together == 0) begin
+      fail("a write channel order was never met");
+    end
+    report("write channels out of step");
     read_counters();
   endtask
 
