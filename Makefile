@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: platform synth floorplan place place-report cts route final final-timing eco handoff ci-place check-floorplan check-floorplan-rejects clean-flow
+.PHONY: platform synth floorplan place place-report cts route final final-timing eco handoff power-grid ci-place check-floorplan check-floorplan-rejects clean-flow
 
 # Platform without the withdrawn SRAM shape
 platform: $(PLATFORM_COPY).stamp
@@ -65,6 +65,10 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_SOURCE=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Static IR drop of the block after the ECO, at the feed points of the SoC's bumps
+power-grid: eco
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/power_grid.tcl RUN_LOG_NAME_STEM=power_grid
 
 # Views for the SoC, from the block after the ECO
 handoff: eco

@@ -73,10 +73,20 @@ export CLOCK_GATE_SPAN_UM = 40
 export CLOCK_PORT_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_LEAF_WINDOW_PS = 40
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 6
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_finish.tcl
+
+# Static IR drop estimate
+# The SoC's bumps are taken on a 50 um grid for each rail, each feeding the
+# nearest M9 strap, and every input toggles at the given rate.
+export IR_ACTIVITY = 0.2
+export IR_MACRO_MW = 2.5
+export IR_BUMP_PITCH_UM = 50
+export IR_BUMP_SIZE_UM = 1.6
+export IR_SUPPLY_V = 0.70
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -90,4 +100,4 @@ $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/supplies.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/supplies.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/clock_tree_setup.tcl $(FLOW_DIR)/clock_tree_finish.tcl $(FLOW_SDC)
-$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(FLOW_DIR)/final_setup.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(FLOW_DIR)/final_setup.tcl $(FLOW_DIR)/final_finish.tcl

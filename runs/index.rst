@@ -35,3 +35,12 @@ without fill.
      - 0 (trial)
      - not run
      - 8,444
+   * - :doc:`2026-12-25-first-pass`
+     - RTL before ``d4d05af``
+     - GDS and full sign-off
+     - +0.036
+     - 0
+     - +0.003 (FF)
+     - 0
+     - 0 (router), drc passed
+     - 9,120

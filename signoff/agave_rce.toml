@@ -40,3 +40,15 @@ reason = "the SoC reset controller drives both resets asynchronously"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Entry 3 of every chain is slot 0 by specification
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[51]", "rsp_data[52]", "rsp_data[53]", "rsp_data[54]"]
+reason = "the slot field of response entry 3 is always slot 0, the station's most robust rate; the port keeps the four-entry format"
+
+# Input bits that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["qry_data[8]", "qry_data[9]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "test_mode"]
+reason = "retry counts use a quarter of the budget, so its two low bits drop out; AXI addresses are word aligned; test_mode is held by the tester and the block needs only scan_en"
