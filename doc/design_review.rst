@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the block's own hazards. Each finding below was shown with a failing
-case, and the plan was fixed. A second review of the plan added S1 to S4. The
+case, and the plan was fixed. A second review of the plan added S1 to S4, and the first sign-off run S5. The
 last column names the bench run, the check or the layout run that covers the
 case; bench runs are named by their plusargs.
 
@@ -171,3 +171,14 @@ Second review
        configuration only after 12 cycles of internal reset, longer than the
        longest core pipeline. The minimum reset length includes the delay.
      - bench ``test=resets``: clk_cfg reset with queries in flight
+   * - S5
+     - A station read command takes the station's refresh slot, so every
+       monitoring read lowers the sustained refresh rate: three reads in a
+       28,000-cycle workload gave a refresh interval of 4.002 cycles against
+       at most 4.
+     - moderate
+     - A read captures the rows as the scan reads them and the station's
+       refresh goes ahead in the same slot. Only an init takes the place of
+       a refresh.
+     - bench ``test=workload``: ``refresh_interval`` with reads in the
+       window; ``test=hazards`` and ``test=registers``: rows read back

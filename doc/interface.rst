@@ -362,7 +362,8 @@ paths.
      - ``REFRESH_COUNT``
      - RO, core
      - 0
-     - refreshes written (commands not counted)
+     - refreshes written (init commands not counted; a read command's slot
+       is counted when its refresh is written)
    * - 0x02C
      - ``PARITY_COUNT``
      - RO, core

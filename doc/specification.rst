@@ -168,8 +168,8 @@ the lanes' last probability result:
      - 9
 
 Due test
-   In *t*\ +1 a station is due when ``CONTROL.ENABLE`` is 1, no station
-   command is carried out in this slot, the parity of both banks of the row is
+   In *t*\ +1 a station is due when ``CONTROL.ENABLE`` is 1, no init command
+   is carried out in this slot, the parity of both banks of the row is
    good, and either ``REFRESH_INTERVAL`` is 0 or the millisecond count minus
    the row's last-refresh time, modulo 2048, is at least
    ``REFRESH_INTERVAL``. A station that is not due leaves its refresh slots
@@ -177,11 +177,11 @@ Due test
 
 Parity
    Each station-table bank holds even parity over its 64 bits. While
-   ``CONTROL.ENABLE`` is 1 and no command is carried out in the slot, a row
-   with a parity error in either bank is not refreshed, neither row is
-   written, and ``PARITY_COUNT`` is incremented at the end of *t*\ +2. The row keeps its bad parity until
-   software initializes the station again, so queries keep answering with the
-   fallback chain (see below).
+   ``CONTROL.ENABLE`` is 1 and no init command is carried out in the slot, a
+   row with a parity error in either bank is not refreshed, neither row is
+   written, and ``PARITY_COUNT`` is incremented at the end of *t*\ +2. The
+   row keeps its bad parity until software initializes the station again, so
+   queries keep answering with the fallback chain (see below).
 
 Refresh lane
    For each slot with stored counts *A*, *S* and probability *P*:
@@ -309,9 +309,10 @@ Station commands
 
 Software initializes or reads a station through the ``STA_*`` registers. The
 refresh controller carries out a command when its scan next decides on that
-station, in place of that station's refresh, so every write of a station's
-rows comes from one pipeline in scan order. A command is carried out within
-256 slots (1,024 cycles) plus the pipeline depth.
+station, so every write of a station's rows comes from one pipeline in scan
+order. An init takes the place of that station's refresh; a read does not.
+A command is carried out within 256 slots (1,024 cycles) plus the pipeline
+depth.
 
 Init
    The statistics write at *m*\ +\ *W* gives every slot probability 0 and the
@@ -323,7 +324,11 @@ Init
 
 Read
    The statistics row as read at *m* and the station-table row as read at *t*
-   are captured into ``STA_DATA``. Nothing is written.
+   are captured into ``STA_DATA``. The command writes nothing itself: the
+   station's refresh goes ahead in the same slot under the usual due test
+   and parity rule, and is counted in ``REFRESH_COUNT``, so reads cost the
+   sustained refresh rate nothing. ``STA_DATA`` holds the rows from before
+   that refresh.
 
 Clocks
 ------
