@@ -5,9 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the block's own hazards. Each finding below was shown with a failing
-case, and the plan was fixed. A second review of the plan added S1 to S4, and
-the first sign-off run added S5, a change of the architecture reviewed the
-same way. The last column names the bench run, the check or the layout run
+case, and the plan was fixed. A second review of the plan added S1 to S4.
+S5 was found by the first sign-off run and changes the architecture; it has
+not yet had a review of its own. The last column names the bench run, the check or the layout run
 that covers the case; bench runs are named by their plusargs.
 
 First review
