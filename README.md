@@ -8,33 +8,41 @@ four-entry retry chain. It is closed as one hard macro, `agave_rce`, on ASAP7
 at 800 MHz, with ten `fakeram_256x64` SRAMs and about 64,000 cells at four
 refresh lanes.
 
-<img src="runs/img/place_lanes4.png" width="420" alt="agave_rce after detailed placement">
+<img src="runs/img/final_firstpass.png" width="420" alt="agave_rce, first routed layout">
 
-The picture shows the placed block: statistics banks in the north and south
-rows, the station-table pair on the east edge.
+The picture shows the first routed layout (cells and macros, wiring hidden):
+statistics banks in the north and south rows, the station-table pair on the
+east edge, the clock ports at the southwest corner.
 
 ## Targets
+
+Figures from the first full pass come from a layout routed from the RTL
+before commit `d4d05af`; see its run record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Completion latency | at most 6 cycles | 6 | bench `test=workload`, commit `d4d05af` |
 | Query latency | at most 7 cycles | 7 | bench `test=workload`, commit `d4d05af` |
-| Completion, query, refresh interval | at most 4 cycles | 4, 4, 4.002 | bench `test=workload`, commit `d4d05af` |
-| Setup slack, SS, 5% OCV, mode func | at least 0 | +60.6 ps placed, ideal clocks | [placement](runs/2026-12-25-size-and-place.rst) |
-| Hold slack, SS and FF | at least 0 | not measured yet | |
-| Clock insertion delay | at most 350 ps | not measured on a routed layout | |
-| Clock skew | at most 80 ps | not measured on a routed layout | |
-| SLVT share of cells | at most 35% | 21.4% placed | [placement](runs/2026-12-25-size-and-place.rst) |
+| Completion and query interval | at most 4 cycles | 4, 4 | bench `test=workload`, commit `d4d05af` |
+| Refresh interval | at most 4 cycles | 4.002, missed | bench `test=workload`, commit `d4d05af` |
+| Setup slack, SS, 5% OCV, both modes | at least 0 | +36.2 ps | [first pass](runs/2026-12-25-first-pass.rst) |
+| Hold slack, SS and FF | at least 0 | +3.4 ps | [first pass](runs/2026-12-25-first-pass.rst) |
+| Clock insertion delay | at most 350 ps | 344.2 ps at SS | [first pass](runs/2026-12-25-first-pass.rst) |
+| Clock skew | at most 80 ps | 97.0 ps at SS, missed | [first pass](runs/2026-12-25-first-pass.rst) |
+| SLVT share of cells | at most 35% | 19.92% | [first pass](runs/2026-12-25-first-pass.rst) |
 | Starting utilization | 52% | 51.96% | [placement](runs/2026-12-25-size-and-place.rst) |
-| Static IR drop per rail | at most 3% | not measured yet | |
-| No 256x128 macro | none in netlist or layout | none in the synthesized netlist and platform copy | `make check-no-256x128` |
+| Static IR drop per rail | at most 3% | not measured | |
+| No 256x128 macro | none in netlist or layout | none | [first pass](runs/2026-12-25-first-pass.rst) |
+| DRC, LVS | clean | pass | [first pass](runs/2026-12-25-first-pass.rst) |
 
 ## Status
 
-The RTL, the testbench, the constraints and the flow through placement are
-in place; the back end to GDS and the full sign-off run are being brought up.
-Nothing is signed off: only `SIGNOFF PASS` from `signoff` counts, and the
-open items are listed in `signoff/pending`.
+The block is not signed off. The first full pass took it to GDS and ran the
+complete sign-off: setup, hold, clock checks, DRC and LVS pass, and every miss
+is listed in `signoff/pending` with its figure and cause. The function checks
+on that layout fail because it predates an RTL fix, power and IR drop are not
+measured yet, and clk_core skew and the refresh interval miss their targets.
+Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Documents
 
