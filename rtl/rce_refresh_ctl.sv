@@ -98,6 +98,7 @@ module rce_refresh_ctl #(
   logic        decide;
   logic        cmd_active;
   logic        cmd_start;
+  logic        init_start;
   logic        parity_bad;
   logic [10:0] elapsed;
   logic        due;
@@ -107,10 +108,13 @@ module rce_refresh_ctl #(
   assign word1 = table_read_data[127:64];
   assign decide = (phase == 2'd2);
   assign cmd_start = decide & cfg_enable & cmd_req & !cmd_ack & !cmd_active & (cmd_station == scan_station);
+  assign init_start = cmd_start & cmd_init;
   assign parity_bad = (^word0) | (^word1);
   assign elapsed = ms_count - word1[62:52];
-  assign due = decide & cfg_enable & !cmd_start & !parity_bad & (elapsed >= {1'b0, cfg_refresh_interval});
-  assign refresh_parity = decide & cfg_enable & !cmd_start & parity_bad;
+
+  // Refresh alongside a read command, since only an init replaces the refresh
+  assign due = decide & cfg_enable & !init_start & !parity_bad & (elapsed >= {1'b0, cfg_refresh_interval});
+  assign refresh_parity = decide & cfg_enable & !init_start & parity_bad;
 
   // Shift refreshes by slot
   logic [7:0]  stage_station [0:LAST];
@@ -150,7 +154,7 @@ module rce_refresh_ctl #(
       stage_ewma <= cfg_ewma_weight;
       stage_station[0] <= scan_station;
       stage_due[0] <= due;
-      stage_init[0] <= cmd_start & cmd_init;
+      stage_init[0] <= init_start;
       stage_read[0] <= cmd_start & !cmd_init;
       stage_time[0] <= ms_count;
       stage_map[0] <= {word1[39:0], word0[39:0]};
