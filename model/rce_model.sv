@@ -57,7 +57,7 @@ module rce_model #(
   localparam int REFRESH_COUNT = 2;
   localparam int PARITY_COUNT  = 3;
 
-  typedef enum logic [2:0] {NONE, REFRESH, INIT, READ, MAYBE} kind_t;
+  typedef enum logic [2:0] {NONE, REFRESH, INIT, MAYBE} kind_t;
   typedef enum logic [2:0] {IDLE, PENDING, RUNNING, DONE, UNSURE} command_t;
 
   // Time and reset synchronizers
@@ -184,6 +184,7 @@ module rce_model #(
   logic [7:0]   rf_station [8];
   longint       rf_t [8];
   kind_t        rf_kind [8];
+  logic         rf_read [8];
   logic         rf_maybe_read [8];
   logic [127:0] rf_row [8];
   logic         rf_row_known [8];
@@ -670,34 +671,54 @@ module rce_model #(
     rf_weight[e] = ewma_weight;
     rf_delta_a[e] = '0;
     rf_delta_s[e] = '0;
+    rf_read[e] = 1'b0;
     rf_maybe_read[e] = 1'b0;
-    if (match && command_state == PENDING) begin
-      rf_kind[e] = sta_cmd[8] ? INIT : READ;
+
+    // Carry out an init in place of the refresh
+    if (match && command_state == PENDING && sta_cmd[8]) begin
+      rf_kind[e] = INIT;
       rf_generation[e] = command_generation;
       command_state = RUNNING;
-      if (sta_cmd[8]) begin
-        fresh = '0;
-        for (int i = 0; i < 16; i++) begin
-          if (i < 6) index = sta_map0[5 * i +: 5];
-          else if (i < 12) index = sta_map1[5 * (i - 6) +: 5];
-          else index = sta_map2[5 * (i - 12) +: 5];
-          if (i < 8) fresh[5 * i +: 5] = index;
-          else fresh[64 + 5 * (i - 8) +: 5] = index;
-        end
-        fresh[47:40] = sta_valid[7:0];
-        fresh[111:104] = sta_valid[15:8];
-        fresh[126:116] = ms_count;
-        rf_new_row[e] = with_parity(fresh, sta_cmd[9], sta_cmd[10]);
+      fresh = '0;
+      for (int i = 0; i < 16; i++) begin
+        if (i < 6) index = sta_map0[5 * i +: 5];
+        else if (i < 12) index = sta_map1[5 * (i - 6) +: 5];
+        else index = sta_map2[5 * (i - 12) +: 5];
+        if (i < 8) fresh[5 * i +: 5] = index;
+        else fresh[64 + 5 * (i - 8) +: 5] = index;
       end
-    end else if (match) begin
+      fresh[47:40] = sta_valid[7:0];
+      fresh[111:104] = sta_valid[15:8];
+      fresh[126:116] = ms_count;
+      rf_new_row[e] = with_parity(fresh, sta_cmd[9], sta_cmd[10]);
+      return;
+    end
+    if (match && sta_cmd[8]) begin
       rf_kind[e] = MAYBE;
-      rf_maybe_read[e] = !sta_cmd[8];
       command_state = DONE;
       command_deadline = cycle + W + 7 + ACK_WINDOW;
       row_known[station] = 1'b0;
       stat_known[station] = 1'b0;
       add_event(PARITY_COUNT, rf_t[e] + 2, 1'b0);
-    end else if (!enabled()) begin
+      return;
+    end
+
+    // Capture the rows for a read, which leaves the refresh to the due test
+    if (match && command_state == PENDING) begin
+      rf_read[e] = 1'b1;
+      rf_generation[e] = command_generation;
+      command_state = RUNNING;
+    end else if (match) begin
+
+      // The block may carry the read out again after its reset, so STA_DATA is left unknown. The refresh is the same
+      // either way.
+      rf_maybe_read[e] = 1'b1;
+      command_state = DONE;
+      command_deadline = cycle + W + 7 + ACK_WINDOW;
+    end
+
+    // Apply the due test and the parity rule
+    if (!enabled()) begin
       rf_kind[e] = NONE;
     end else if (!rf_row_known[e]) begin
       rf_kind[e] = MAYBE;
@@ -921,10 +942,10 @@ module rce_model #(
     // Step the refresh pipeline
     if (phase == 2'd1) begin
       for (int i = 0; i < 8; i++) begin
-        if (rf_valid[i] && rf_t[i] + 4 == cycle && rf_kind[i] != NONE) begin
+        if (rf_valid[i] && rf_t[i] + 4 == cycle && (rf_kind[i] != NONE || rf_read[i] || rf_maybe_read[i])) begin
           rf_stat[i] = stat_mem[rf_station[i]];
           rf_stat_known[i] = stat_known[rf_station[i]];
-          if (rf_kind[i] == READ) begin
+          if (rf_read[i]) begin
             for (int w = 0; w < 16; w++) sta_data[w] = rf_stat[i][32 * w +: 32];
             for (int w = 0; w < 4; w++) sta_data[16 + w] = rf_row[i][32 * w +: 32];
             sta_data_stat_known = rf_stat_known[i];
@@ -934,7 +955,7 @@ module rce_model #(
               command_deadline = rf_t[i] + W + 8 + ACK_WINDOW;
             end
           end
-          if (rf_kind[i] == MAYBE && rf_maybe_read[i]) begin
+          if (rf_maybe_read[i]) begin
             sta_data_stat_known = 1'b0;
             sta_data_row_known = 1'b0;
           end
