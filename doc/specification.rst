@@ -12,6 +12,14 @@ The block is closed as one flat hard macro, ``agave_rce``, on ASAP7 at
 standard cells. What is seen at the ports and registers is given in
 :doc:`interface`; this document describes how the block produces it.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ca6cc51`` of 2026-12-25. The outline is fixed
+from the synthesized area at that point (see Floorplan). After the freeze an
+RTL change needs a reason from a report, a review or a failing test, and the
+reason is recorded with the change.
+
 Units
 -----
 
@@ -386,7 +394,10 @@ Floorplan
 
 The outline is a rectangle 1.3:1 east-west, whose core gives 52%
 utilization of cells and macros with every flop counted at its scan flop's
-area. It is fixed at RTL freeze from the synthesized area.
+area. The synthesis of commit ``d4d05af``, which differs from the frozen
+RTL by one gate, has 63,938 instances and 7,653 flops in 15,352 um2 of cells
+and macros with every flop at its scan flop's area. The core is therefore
+196.56 x 150.12 um and the die, with a 2.16 um margin, 200.88 x 154.44 um.
 
 .. list-table::
    :header-rows: 1

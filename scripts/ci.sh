@@ -26,7 +26,7 @@ step() {
 }
 
 # Sign-off checks that need only the sources
-step signoff-rtl signoff run signoff/agave_rce.toml --only lock,design,bench,mutants --out build/ci/signoff-rtl
+step signoff-rtl signoff run signoff/agave_rce.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-rtl
 
 # Four-state reset check, and its failure without a reset
 step reset-xcheck scripts/reset_xcheck.sh

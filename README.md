@@ -70,7 +70,10 @@ withdrawn `fakeram_256x128` from its views.
 | `make signoff` | the flow to GDS from a clean checkout, `signoff run`, and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for the SoC |
 
-`make ci` runs the sign-off checks `lock`, `design`, `bench` and `mutants`, the
-four-state reset check and its self-test, the flow through global placement
-with its setup checks, `signoff run --early` on the placed database, and the
-floorplan and scan check's self-test.
+`make ci` runs the sign-off checks `lock`, `design`, `bench`, `mutants` and
+`coverage`, the four-state reset check and its self-test, the flow through
+global placement with its setup checks, `signoff run --early` on the placed
+database, and the floorplan and scan check's self-test.
+
+The RTL is frozen at commit `ca6cc51`; after the freeze an RTL change needs a
+reason from a report, a review or a failing test, recorded with the change.
