@@ -21,10 +21,10 @@ before commit `d4d05af`; see its run record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Completion latency | at most 6 cycles | 6 | bench `test=workload`, commit `d4d05af` |
-| Query latency | at most 7 cycles | 7 | bench `test=workload`, commit `d4d05af` |
-| Completion and query interval | at most 4 cycles | 4, 4 | bench `test=workload`, commit `d4d05af` |
-| Refresh interval | at most 4 cycles | 4.002, missed | bench `test=workload`, commit `d4d05af` |
+| Completion latency | at most 6 cycles | 6 | bench `test=workload`, commit `6d5d8b6` |
+| Query latency | at most 7 cycles | 7 | bench `test=workload`, commit `6d5d8b6` |
+| Completion and query interval | at most 4 cycles | 4, 4 | bench `test=workload`, commit `6d5d8b6` |
+| Refresh interval | at most 4 cycles | 4.0 | bench `test=workload`, commit `6d5d8b6` |
 | Setup slack, SS, 5% OCV, both modes | at least 0 | +36.2 ps | [first pass](runs/2026-12-25-first-pass.rst) |
 | Hold slack, SS and FF | at least 0 | +3.4 ps | [first pass](runs/2026-12-25-first-pass.rst) |
 | Clock insertion delay | at most 350 ps | 344.2 ps at SS | [first pass](runs/2026-12-25-first-pass.rst) |
@@ -41,7 +41,8 @@ The block is not signed off. The first full pass took it to GDS and ran the
 complete sign-off: setup, hold, clock checks, DRC and LVS pass, and every miss
 is listed in `signoff/pending` with its figure and cause. The function checks
 on that layout fail because it predates an RTL fix, power and IR drop are not
-measured yet, and clk_core skew and the refresh interval miss their targets.
+measured yet, and clk_core skew misses its target. The refresh interval,
+missed on the first pass at 4.002 cycles, is met at 4.0 by the frozen RTL.
 Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Documents
