@@ -147,5 +147,15 @@ tile.
 .. image:: img/final_firstpass.png
    :width: 600
 
+Follow-up
+---------
+
+The refresh-interval miss was fixed in the design (review finding S5): a
+station read now captures the rows and the refresh goes ahead in the same
+slot. On commit ``6d5d8b6``, ``signoff run --only
+lock,design,bench,mutants,coverage`` passed every item: refresh interval
+4.0 cycles, mutants 30 of 30 and 20 of 20, lines 100% and branches 99.64%.
+The bench with the previous RTL fails, one refresh short in the workload.
+
 Not run: the sign-off record, power and IR drop, the hand-off views, and the
 flow from a clean checkout through ``make signoff``.
