@@ -95,10 +95,12 @@ the LEF abstract.
 Power
 -----
 
-The macro's supply is a mesh on M8 and M9 over the whole block. The SoC feeds
-it on M9 at the feed points listed below, which the block's IR-drop analysis
-uses. The static drop budget of the block is 3% of the supply per rail, with
-2.5 mW per SRAM macro at full activity.
+The macro's supply is a mesh on M8 and M9 over the whole block, at a 21.6 um
+pitch. The SoC feeds it on M9. The static drop budget of the block is 3% of
+the supply per rail, with 2.5 mW per SRAM macro at full activity; since the
+drops of the levels add, the SoC's own grid down to the block's M9 must stay
+within what remains of its budget. The feed points that the block's IR-drop
+analysis uses are not fixed yet, and no drop figure has been measured.
 
 Routing layers
 --------------
