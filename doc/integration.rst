@@ -9,7 +9,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes these views from the final layout into
-``build/handoff``:
+``build/handoff``. No set of views has been released yet: they are written
+once the layout of the frozen RTL is signed off.
 
 .. list-table::
    :header-rows: 1
