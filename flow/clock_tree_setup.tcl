@@ -25,12 +25,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "clock_tree_setup: [llength $::sram_clock_pins] SRAM clock pins taken off their clock nets"
 
 # Split clock gates whose registers spread wide
-# The tree builder hangs a whole subtree below each gate, so a gate whose
-# registers cover half the block puts them several levels deeper than the
-# free registers, and the balancing then delays every other branch to match.
-# Each gate is split by halving its registers along the longer side until a
-# group is small and compact. Every copy takes the gate's own clock, enable
-# and test enable, and sits at its group's centre.
+# The tree builder hangs a subtree below each gate, so a gate whose registers
+# cover half the block sits several levels deeper than the free registers,
+# and the balancing then delays every other branch to match. Each gate's
+# registers are halved along the longer side until every group is small and
+# compact, and each group gets a copy of the gate at its centre with the
+# gate's own clock, enable and test enable. The gates become the SLVT cell
+# given, because they now act as leaves of the tree.
 proc split_registers {sinks limit span} {
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]

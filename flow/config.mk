@@ -57,13 +57,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # Clock tree
-# The tree is built with SLVT buffers from the southwest ports. Clock gates
-# whose registers spread wide are split into local copies first, and the
-# finished tree gets a buffer at each port, early leaves delayed to within
-# the window of the latest sink, and clk_cfg delayed to clk_core's mean
-# arrival. Timing is then repaired against the constraints read again on
-# the built tree. Hold is repaired with a margin from here on, because
-# timing at the SoC level reads a few picoseconds worse than the block alone.
+# The hooks split wide clock gates before the tree and trim the tree after
+# it. Hold is repaired with a margin from here on, because timing at the SoC
+# level reads a few picoseconds worse than the block alone.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_finish.tcl
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
@@ -74,6 +70,10 @@ export CLOCK_PORT_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_LEAF_WINDOW_PS = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 6
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
@@ -87,10 +87,6 @@ export IR_MACRO_MW = 2.5
 export IR_BUMP_PITCH_UM = 50
 export IR_BUMP_SIZE_UM = 1.6
 export IR_SUPPLY_V = 0.70
-
-# Routing layers
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
 
 # Rebuild a stage when one of its hooks changes
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base

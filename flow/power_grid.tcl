@@ -32,41 +32,51 @@ foreach inst [$block getInsts] {
 report_power > $report.power
 puts "power_grid: $macros SRAMs at $::env(IR_MACRO_MW) mW, power in $report.power"
 
-# Centres of a net's M9 straps
-proc strap_centres {block net} {
+# Centres of a net's straps on one layer, across their run
+proc strap_centres {block net layer axis} {
     set centres {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach shape [$swire getWires] {
-            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M9"} {
-                lappend centres [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer} {
+                if {$axis eq "x"} {
+                    lappend centres [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                } else {
+                    lappend centres [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                }
             }
         }
+    }
+    if {![llength $centres]} {
+        error "power_grid: $net has no straps on $layer"
     }
     return [lsort -integer -unique $centres]
 }
 
-# Place one feed point on the nearest strap under each bump
+proc nearest {values target} {
+    set best [lindex $values 0]
+    foreach value $values {
+        if {abs($value - $target) < abs($best - $target)} {
+            set best $value
+        }
+    }
+    return $best
+}
+
+# Feed each rail at the strap crossing under each of its bumps
 # The bumps stand on a square grid, with the VSS grid shifted by half a
 # pitch in both directions from the VDD grid, so each rail's bumps are one
-# pitch apart.
+# pitch apart. Each bump feeds the crossing of the net's M9 and M8 straps
+# nearest to it, where the grid has a node.
 set pitch [expr {round($::env(IR_BUMP_PITCH_UM) * $dbu)}]
 set die [$block getDieArea]
 set voltage $::env(IR_SUPPLY_V)
 foreach {net start} [list VDD [expr {$pitch / 2}] VSS $pitch] {
-    set straps [strap_centres $block $net]
-    if {![llength $straps]} {
-        error "power_grid: $net has no M9 straps"
-    }
+    set columns [strap_centres $block $net M9 x]
+    set rows [strap_centres $block $net M8 y]
     set points {}
     for {set y $start} {$y < [$die yMax]} {incr y $pitch} {
         for {set x $start} {$x < [$die xMax]} {incr x $pitch} {
-            set nearest [lindex $straps 0]
-            foreach strap $straps {
-                if {abs($strap - $x) < abs($nearest - $x)} {
-                    set nearest $strap
-                }
-            }
-            lappend points [list [expr {double($nearest) / $dbu}] [expr {double($y) / $dbu}]]
+            lappend points [list [expr {double([nearest $columns $x]) / $dbu}] [expr {double([nearest $rows $y]) / $dbu}]]
         }
     }
     set channel [open $report.$net.sources w]
