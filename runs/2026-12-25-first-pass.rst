@@ -101,6 +101,17 @@ Refresh interval
    the design: a read command can capture the rows without displacing the
    refresh.
 
+IR drop estimate
+   Sign-off measured no drop, since it had no activity. The flow's own
+   estimate (``make power-grid``: OpenROAD's analyze_power_grid at the
+   typical corner with every input toggling at 0.2, 99 mW in all, and 2.5 mW
+   per SRAM) fed each rail at 12 points of a 50 um bump grid on the M9
+   straps. It read a worst drop of 4.78% on VDD and 4.61% on VSS against 3%.
+   This is an estimate: the activity is assumed, not the workload's. The
+   next grid widens the M5 straps from 0.12 to 0.216 um and the M6 straps
+   from 0.288 to 0.544 um, puts M7 straps at the 5.4 um pitch of M6, and
+   doubles the M8 and M9 straps to 2.0 um on a 10.8 um pitch.
+
 Record
    No run has been recorded yet. The first record is taken on the layout of
    the current RTL.
