@@ -31,7 +31,7 @@ before commit `d4d05af`; see its run record.
 | Clock skew | at most 80 ps | 97.0 ps at SS, missed | [first pass](runs/2026-12-25-first-pass.rst) |
 | SLVT share of cells | at most 35% | 19.92% | [first pass](runs/2026-12-25-first-pass.rst) |
 | Starting utilization | 52% | 51.96% | [placement](runs/2026-12-25-size-and-place.rst) |
-| Static IR drop per rail | at most 3% | not measured | |
+| Static IR drop per rail | at most 3% | not measured by sign-off; flow estimate 4.78% on VDD, missed | [first pass](runs/2026-12-25-first-pass.rst) |
 | No 256x128 macro | none in netlist or layout | none | [first pass](runs/2026-12-25-first-pass.rst) |
 | DRC, LVS | clean | pass | [first pass](runs/2026-12-25-first-pass.rst) |
 
@@ -41,7 +41,8 @@ The block is not signed off. The first full pass took it to GDS and ran the
 complete sign-off: setup, hold, clock checks, DRC and LVS pass, and every miss
 is listed in `signoff/pending` with its figure and cause. The function checks
 on that layout fail because it predates an RTL fix, power and IR drop are not
-measured yet, and clk_core skew misses its target. The refresh interval,
+measured by sign-off, an estimate of the IR drop misses 3%, and clk_core skew
+misses its target. The refresh interval,
 missed on the first pass at 4.002 cycles, is met at 4.0 by the frozen RTL.
 Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
