@@ -40,11 +40,11 @@ before commit `d4d05af`; see its run record.
 The block is not signed off. The first full pass took it to GDS and ran the
 complete sign-off: setup, hold, clock checks, DRC and LVS pass, and every miss
 is listed in `signoff/pending` with its figure and cause. The function checks
-on that layout fail because it predates an RTL fix, power and IR drop are not
-measured by sign-off, an estimate of the IR drop misses 3%, and clk_core skew
-misses its target. The refresh interval,
-missed on the first pass at 4.002 cycles, is met at 4.0 by the frozen RTL.
-Only `SIGNOFF PASS` from `signoff` counts as signed off.
+fail on that layout because it predates two RTL fixes. Power and IR drop were
+not measured by sign-off, and the flow's own estimate of the drop misses 3%.
+The clk_core skew misses 80 ps. The refresh interval, missed on the first
+pass at 4.002 cycles, is met at 4.0 by the frozen RTL. Only `SIGNOFF PASS`
+from `signoff` counts as signed off.
 
 ## Documents
 
