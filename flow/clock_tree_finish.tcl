@@ -39,7 +39,9 @@ proc register_leaves {root} {
 # net two levels above the nearest register leaf, so the SRAM is clocked
 # about one buffer delay ahead of its registers. Its inputs need 50 ps of
 # hold, while its read and write paths have several hundred picoseconds of
-# setup slack.
+# setup slack. The net's name differs from the buffer's, because
+# parasitics files name a net's inner nodes NET:N, which would read as a
+# pin of the buffer.
 set index 0
 foreach entry $::sram_clock_pins {
     lassign $entry name root
@@ -69,7 +71,7 @@ foreach entry $::sram_clock_pins {
         }
     }
     set buffer [odb::dbInst_create $block [$nearest getMaster] clock_sram_$index]
-    set net [odb::dbNet_create $block clock_sram_$index]
+    set net [odb::dbNet_create $block clock_sram_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
@@ -182,6 +184,12 @@ while {$gap > $step / 2 && $added < 40} {
     set step [expr {max(1.0, $previous - $gap)}]
 }
 puts [format "clock_tree_finish: %s delayed by %d buffers, mean arrivals now %.1f ps apart at slow" $early $added $gap]
+
+# Repair slew, load and fanout on the data nets
+# The clock gates copied before the tree joined their test enable's nets
+# after placement had repaired those nets, which left the gates' SE pins
+# over the slew limit in the first full pass.
+repair_design_helper
 
 # Repair setup and hold at both corners
 repair_timing_helper
