@@ -13,12 +13,14 @@ foreach corner $::env(CORNERS) {
 }
 
 # Save a picture of the cells, macros and ports
-# The supply mesh and the wiring would hide the placement.
+# The supply mesh and the wiring would hide the placement. Signal nets stay
+# visible, because they carry the port markers.
 gui::show "
-    gui::set_display_controls {Nets/*} visible false
+    gui::set_display_controls {Nets/Power} visible false
+    gui::set_display_controls {Nets/Ground} visible false
     gui::set_display_controls {Shape Types/Routing/*} visible false
     gui::set_display_controls {Instances/Physical/*} visible false
-    gui::set_display_controls {Misc/Pin Markers} visible true
+    gui::set_display_controls {Shape Types/Pins} visible true
     save_image -resolution 0.1 $::env(REPORTS_DIR)/final.png
 " false
 puts "final_finish: picture in $::env(REPORTS_DIR)/final.png"
