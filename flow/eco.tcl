@@ -16,15 +16,15 @@ source $::env(FASTROUTE_TCL)
 # Read the extracted parasitics at both corners
 # Sign-off's extraction is taken where it is newer than the routed block,
 # else the flow's own.
-set spef $::env(ECO_SPEF)
-set signoff_spef $::env(PROJECT_DIR)/build/signoff/$::env(DESIGN_NAME)/parasitics/SS.spef
-if {[file exists $signoff_spef] && [file mtime $signoff_spef] > [file mtime $::env(ECO_SOURCE)]} {
-    set spef $signoff_spef
-}
-if {![file exists $spef]} {
-    error "eco: no parasitics at $spef"
-}
-foreach corner $::env(CORNERS) {
+set signoff_folder $::env(PROJECT_DIR)/build/signoff/$::env(DESIGN_NAME)/parasitics
+foreach {corner name} {slow SS fast FF} {
+    set spef $signoff_folder/$name.spef
+    if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(ECO_SOURCE)]} {
+        set spef $::env(ECO_SPEF)
+    }
+    if {![file exists $spef]} {
+        error "eco: no parasitics at $spef"
+    }
     puts "eco: $corner parasitics from $spef"
     read_spef -corner $corner $spef
 }
