@@ -1,7 +1,7 @@
 # Agave-RCE build
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 PLATFORM_COPY = build/platform/asap7
 WORK = $(CURDIR)/build/flow
 LOGS = $(WORK)/logs/asap7/agave_rce/base
@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: platform synth floorplan place place-report cts route final final-timing eco handoff power-grid ci-place check-floorplan check-floorplan-rejects clean-flow
+.PHONY: platform synth floorplan place place-report cts route final final-timing eco feed-points handoff power-grid ci-place check-floorplan check-floorplan-rejects clean-flow
 
 # Platform without the withdrawn SRAM shape
 platform: $(PLATFORM_COPY).stamp
@@ -69,6 +69,11 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
 # Static IR drop of the block after the ECO, at the feed points of the SoC's bumps
 power-grid: eco
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/power_grid.tcl RUN_LOG_NAME_STEM=power_grid
+
+# Sign-off's power sources, from the floorplan's supply straps
+feed-points: floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/feed_points.tcl RUN_LOG_NAME_STEM=feed_points \
+		FEED_POINTS_DB=$(RESULTS)/2_floorplan.odb FEED_POINTS_TOML=$(CURDIR)/signoff/agave_rce.feed.toml
 
 # Views for the SoC, from the block after the ECO
 handoff: eco

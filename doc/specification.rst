@@ -394,10 +394,12 @@ Floorplan
 
 The outline is a rectangle 1.3:1 east-west, whose core gives 52%
 utilization of cells and macros with every flop counted at its scan flop's
-area. The synthesis of commit ``d4d05af``, which differs from the frozen
-RTL by one gate, has 63,938 instances and 7,653 flops in 15,352 um2 of cells
-and macros with every flop at its scan flop's area. The core is therefore
-196.56 x 150.12 um and the die, with a 2.16 um margin, 200.88 x 154.44 um.
+area. The flow's synthesis of the frozen RTL (commit ``ca6cc51``) has
+64,452 instances and 7,653 flops in 15,401.7 um2 of cells and macros with
+every flop at its scan flop's area. The core is therefore 196.884 x 150.390
+um and the die, with a 2.16 um margin, 201.204 x 154.710 um (1.301:1). The
+outline is fixed in the flow settings; the floorplan step reports 52.0%
+utilization for it.
 
 .. list-table::
    :header-rows: 1

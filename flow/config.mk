@@ -38,9 +38,14 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # Floorplan
+# The outline is fixed. It was solved once for 52% utilization of the core at
+# a 1.3:1 die, from the synthesized area of the frozen RTL with every flop at
+# its scan flop's area (15,401.7 um2), and snapped to whole sites and rows with
+# a 2.16 um margin. The floorplan hook reports the utilization it now gives.
 export TARGET_UTILIZATION = 52
 export OUTLINE_RATIO = 1.3
-export CORE_MARGIN_UM = 2.16
+export DIE_AREA = 0 0 201.204 154.71
+export CORE_AREA = 2.16 2.16 199.044 152.55
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
