@@ -96,12 +96,40 @@ the LEF abstract.
 Power
 -----
 
-The macro's supply is a mesh on M8 and M9 over the whole block, at a 21.6 um
-pitch. The SoC feeds it on M9. The static drop budget of the block is 3% of
-the supply per rail, with 2.5 mW per SRAM macro at full activity; since the
-drops of the levels add, the SoC's own grid down to the block's M9 must stay
-within what remains of its budget. The feed points that the block's IR-drop
-analysis uses are not fixed yet, and no drop figure has been measured.
+The block's supply is a mesh on M8 and M9 over the whole block: straps
+2.0 um wide on a 10.8 um pitch for each rail, with VDD and VSS alternating
+5.4 um apart. M7 repeats M6's 5.4 um pitch, and M5 and M6 straps cover the
+SRAMs' M4 supply pins. The SoC feeds the block on M9 only.
+
+The static drop budget of the block is 3% of the supply per rail, with
+2.5 mW per SRAM macro at full activity. The drops of the levels add, so the
+SoC's own grid down to the block's M9 must stay within what remains of its
+budget.
+
+Feed points. The block's drop is measured with the SoC's bumps on a square
+grid 50 um apart for each rail, the VSS grid shifted by 25 um in both
+directions from the VDD grid, which starts 25 um from the die's southwest
+corner. Each bump feeds the crossing of its rail's M9 and M8 straps nearest
+to it. On the 201.204 x 154.710 um die this gives 12 points a rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - x on M9 (um)
+     - y on M9 (um)
+   * - VDD
+     - 21.060, 75.060, 129.060, 172.260
+     - 21.060, 75.060, 129.060
+   * - VSS
+     - 48.060, 102.060, 145.260, 188.460
+     - 48.060, 102.060, 145.260
+
+The points are every combination of the listed x and y. Sign-off's power
+sources are generated from the floorplan's straps by ``make feed-points``
+and committed as ``signoff/agave_rce.feed.toml``. An SoC whose bumps stand
+further apart, or off these crossings, must run the block's drop again at
+its own points.
 
 Routing layers
 --------------

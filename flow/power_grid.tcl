@@ -32,53 +32,11 @@ foreach inst [$block getInsts] {
 report_power > $report.power
 puts "power_grid: $macros SRAMs at $::env(IR_MACRO_MW) mW, power in $report.power"
 
-# Centres of a net's straps on one layer, across their run
-proc strap_centres {block net layer axis} {
-    set centres {}
-    foreach swire [[$block findNet $net] getSWires] {
-        foreach shape [$swire getWires] {
-            if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer} {
-                if {$axis eq "x"} {
-                    lappend centres [expr {([$shape xMin] + [$shape xMax]) / 2}]
-                } else {
-                    lappend centres [expr {([$shape yMin] + [$shape yMax]) / 2}]
-                }
-            }
-        }
-    }
-    if {![llength $centres]} {
-        error "power_grid: $net has no straps on $layer"
-    }
-    return [lsort -integer -unique $centres]
-}
-
-proc nearest {values target} {
-    set best [lindex $values 0]
-    foreach value $values {
-        if {abs($value - $target) < abs($best - $target)} {
-            set best $value
-        }
-    }
-    return $best
-}
-
-# Feed each rail at the strap crossing under each of its bumps
-# The bumps stand on a square grid, with the VSS grid shifted by half a
-# pitch in both directions from the VDD grid, so each rail's bumps are one
-# pitch apart. Each bump feeds the crossing of the net's M9 and M8 straps
-# nearest to it, where the grid has a node.
-set pitch [expr {round($::env(IR_BUMP_PITCH_UM) * $dbu)}]
-set die [$block getDieArea]
+# Feed each rail at the strap crossings under the SoC's bumps
+source $::env(FLOW_DIR)/feed_points.tcl
 set voltage $::env(IR_SUPPLY_V)
-foreach {net start} [list VDD [expr {$pitch / 2}] VSS $pitch] {
-    set columns [strap_centres $block $net M9 x]
-    set rows [strap_centres $block $net M8 y]
-    set points {}
-    for {set y $start} {$y < [$die yMax]} {incr y $pitch} {
-        for {set x $start} {$x < [$die xMax]} {incr x $pitch} {
-            lappend points [list [expr {double([nearest $columns $x]) / $dbu}] [expr {double([nearest $rows $y]) / $dbu}]]
-        }
-    }
+set feeds [feed_points $block $::env(IR_BUMP_PITCH_UM)]
+dict for {net points} $feeds {
     set channel [open $report.$net.sources w]
     foreach point $points {
         puts $channel [format "%.3f, %.3f, %.1f, %.3f" {*}$point $::env(IR_BUMP_SIZE_UM) [expr {$net eq "VDD" ? $voltage : 0.0}]]

@@ -1,5 +1,5 @@
 # Agave-RCE sign-off configuration
-include = "signoff/agave_rce.limits.toml"
+include = ["signoff/agave_rce.limits.toml", "signoff/agave_rce.feed.toml"]
 design = "design.json"
 patience = 4
 
