@@ -14,17 +14,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 
 # Read the extracted parasitics at both corners
-# Sign-off's extraction is taken where it is newer than the routed block,
-# else the flow's own.
-set signoff_folder $::env(PROJECT_DIR)/build/signoff/$::env(DESIGN_NAME)/parasitics
-foreach {corner name} {slow SS fast FF} {
-    set spef $signoff_folder/$name.spef
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(ECO_SOURCE)]} {
-        set spef $::env(ECO_SPEF)
-    }
-    if {![file exists $spef]} {
-        error "eco: no parasitics at $spef"
-    }
+# The routed block's own extraction is read, never sign-off's, so that a
+# build from a clean checkout repeats the same repair. The kit has one set
+# of extraction rules, which sign-off reads at every corner as well.
+set spef $::env(ECO_SPEF)
+if {![file exists $spef]} {
+    error "eco: no parasitics at $spef"
+}
+foreach corner $::env(CORNERS) {
     puts "eco: $corner parasitics from $spef"
     read_spef -corner $corner $spef
 }
