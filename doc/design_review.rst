@@ -6,8 +6,8 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the block's own hazards. Each finding below was shown with a failing
 case, and the plan was fixed. A second review of the plan added S1 to S4.
-S5 was found by the first sign-off run and changes the architecture; it has
-not yet had a review of its own. The last column names the bench run, the check or the layout run
+S5 was found by the first sign-off run and changes the architecture; its own
+review follows the tables. The last column names the bench run, the check or the layout run
 that covers the case; bench runs are named by their plusargs.
 
 First review
@@ -181,5 +181,55 @@ Second review
      - A read captures the rows as the scan reads them and the station's
        refresh goes ahead in the same slot. Only an init takes the place of
        a refresh.
-     - bench ``test=workload``: ``refresh_interval`` with reads in the
-       window; ``test=hazards`` and ``test=registers``: rows read back
+     - bench ``test=workload``: ``REFRESH_COUNT`` against the model and
+       ``refresh_interval``, with reads in the window; ``test=hazards``,
+       ``test=enable_parity`` and ``test=command_resets``: responses and
+       ``STA_DATA`` against the model; ``test=hazards``: bursts around read
+       commands at every offset from *m*\ -13 to *m*\ +2.
+       With S5 reverted these four runs fail (see below);
+       ``test=registers`` still passes.
+
+Review of S5
+------------
+
+The RTL of the refresh controller, schedule, tiles, ingest snoop and register
+file, the reference model and the bench were read against the requirements
+and the specification, and all 11 bench runs were simulated with Verilator on
+the frozen RTL and on five variants: S5 reverted in full, only the due test
+reverted, only the parity count reverted, the read's statistics request
+dropped, and the RTL with the model of ``ca6cc51``.
+
+- A read no longer blocks the due test or the parity count; only an init
+  does. It adds no SRAM access beyond its refresh's own, so the memory
+  schedule has no new port conflict. One command is active at a time, and a
+  core reset re-runs a command in flight. No case was found in which a read
+  or a refresh is lost, doubled or returns stale data.
+- S5 reverted in full, or only its due test, fails ``test=workload``
+  (``REFRESH_COUNT`` one short of the model), ``test=hazards`` (two seeds),
+  ``test=enable_parity`` and ``test=command_resets``. Reverting only the
+  parity count fails ``test=enable_parity``; dropping the read's statistics
+  request fails the ``STA_DATA`` checks of ``test=hazards`` and
+  ``test=enable_parity``.
+- The bench sent completion bursts around refreshes and inits but not
+  around a read, and ``test=command_resets`` issued a read only at every
+  third offset. ``test=hazards`` now sends a burst around a read at each
+  offset from *m*\ -13 to *m*\ +2 of the read's statistics read *m*,
+  checks that one record is written at *m*\ -2 and one at *m*\ +2, and
+  compares ``STA_DATA`` and the event counters with the model, then reads
+  the station again at its next visit. ``test=command_resets`` runs a read
+  and an init at every one of its 56 offsets in both reset domains and
+  fails unless each operation meets every command stage. With S5 reverted,
+  both ``test=hazards`` seeds fail in the new read section; two model
+  mutants that take ``STA_DATA`` after the *m*\ +2 write or before the
+  *m*\ -2 write fail at the first read, where the earlier bench caught one
+  by chance and passed the other in 10 of 11 runs.
+- The model updates all ``STA_DATA`` words at the statistics read, while the
+  RTL captures the station-table words a cycle after its read and the
+  statistics words a cycle after theirs. The bench reads ``STA_DATA`` only
+  after busy clears, where both agree; the interface now says that the
+  words are a mix of rows while the command is busy.
+- The interface gained the outcome of a read command meeting completions of
+  its station, and the specification now states the conditions of the
+  sustained refresh rate (no init and no parity skip in the window).
+- The bench of the freeze commit ``ca6cc51`` fails 5 of 11 runs, since the
+  model followed S5 only at ``6d5d8b6``; the specification records this.

@@ -485,6 +485,16 @@ Outcomes where requests meet
    * - AXI write of the configuration or rate table and core work
      - A refresh or query in flight may use the old or the new value of each
        field. Work started 32 cycles or more after the write uses the new one.
+   * - Station read command and completions of its station
+     - ``STA_DATA`` holds the statistics row as read in the cycle of the
+       station's refresh read: a completion written before that read is in
+       it, and one written at or after it is not, but enters the refresh.
+       The station-table words hold the row from before that refresh's
+       write. The read command changes neither the refresh nor its count.
+   * - Station read command and an AXI read of ``STA_DATA``
+     - While the command is busy, ``STA_DATA`` words change at the capture
+       cycles of the new rows, so a read of them returns a mix of old and new
+       rows. Only a read after busy clears returns the command's result.
    * - Station command during the core reset
      - The request stays high and the command is carried out after the reset.
        A command that the core had started, or finished without clk_cfg

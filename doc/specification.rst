@@ -18,7 +18,14 @@ RTL freeze
 The RTL is frozen at commit ``ca6cc51`` of 2026-12-25. The outline is fixed
 from the synthesized area at that point (see Floorplan). After the freeze an
 RTL change needs a reason from a report, a review or a failing test, and the
-reason is recorded with the change.
+reason is recorded with the change. The reference model and bench caught up
+with that RTL at commit ``6d5d8b6``, which is the first commit whose bench
+passes on the frozen RTL; the bench of ``ca6cc51`` itself fails 5 of its 11
+runs, on the S5 change that its model did not yet follow.
+
+An init command, and a station skipped for a parity error, each take a slot
+in which no refresh is counted, so the sustained refresh rate of one per
+four cycles holds only in a window without either.
 
 Units
 -----
@@ -460,7 +467,8 @@ Latencies and throughput
    * - Query request to ``rsp_valid``, no other query waiting
      - 5 to 7
      - 7
-   * - Refreshes sustained
+   * - Refreshes sustained, with ``REFRESH_INTERVAL`` 0, no init command and
+       no parity error in the window
      - one per slot
      - one per 4 cycles
    * - Completions and queries sustained

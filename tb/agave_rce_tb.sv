@@ -1232,6 +1232,36 @@ module agave_rce_tb;
     finish = m + 36;
   endtask
 
+  // Give a record at least one used entry, so that its write changes the row
+  function automatic logic [71:0] used_record(input int station);
+    logic [71:0] record;
+    record = random_record(station);
+    if (record[12 +: 6] == 6'd0 && record[28 +: 6] == 6'd0 && record[44 +: 6] == 6'd0 && record[60 +: 6] == 6'd0) record[12 +: 6] = 6'd1;
+    return record;
+  endfunction
+
+  // Back-to-back records to one station presented from m+offset-16 to m+offset+16 around its next statistics read m
+  task automatic plan_offset_burst(input int station, input int offset, output longint m, output longint finish);
+    m = model.next_decision(8'(station)) + 3;
+    for (int i = -4; i <= 4; i++) begin
+      cmp_plan.push_back('{record: used_record(station), at: 64'(m + offset + 4 * i)});
+    end
+    finish = m + offset + 40;
+  endtask
+
+  // Count the records of a read burst's station written at m-2, the last write before the read, and at m+2, the first after
+  int     read_burst_station = -1;
+  longint read_burst_m = 0;
+  int     read_writes_before = 0;
+  int     read_writes_after = 0;
+
+  always @(negedge clk_core) begin
+    if (cmp_done && read_burst_station >= 0 && cmp_done_station == 8'(read_burst_station)) begin
+      if (now() == read_burst_m - 2) read_writes_before++;
+      if (now() == read_burst_m + 2) read_writes_after++;
+    end
+  end
+
   task automatic test_hazards();
     longint finish;
     int station;
@@ -1284,6 +1314,34 @@ module agave_rce_tb;
       wait_idle();
     end
     report("bursts around init commands");
+
+    // Bursts around read commands, one for each cycle from m-13 to m+2, with a record presented in that cycle and others
+    // every four cycles on both sides. STA_DATA must hold the row as read at m, so the record written at m-2 is in it and
+    // the one written at m+2 is not. The read does not take the refresh's place, so the station is read again at its next
+    // visit, where the row shows what that refresh wrote.
+    for (int offset = -13; offset <= 2; offset++) begin
+      station = (int'(model.scan) + 16) % 256;
+      while (avoid[station]) station = (station + 1) % 256;
+      issue_command(station, 1'b0);
+      if (!model.command_pending() || model.next_decision(8'(station)) < now() + 32) fail("read command missed its slot");
+      read_writes_before = 0;
+      read_writes_after = 0;
+      plan_offset_burst(station, offset, read_burst_m, finish);
+      read_burst_station = station;
+      $display("test %s: read of station %0d with m at cycle %0d, a record presented at %s", test, station, read_burst_m,
+               (offset < 0) ? $sformatf("m%0d", offset) : $sformatf("m+%0d", offset));
+      while (now() < finish) step();
+      wait_idle();
+      read_burst_station = -1;
+      if (read_writes_before != 1 || read_writes_after != 1) begin
+        fail($sformatf("read burst of station %0d wrote %0d records at m-2 and %0d at m+2, expected one each", station, read_writes_before, read_writes_after));
+      end
+      for (int i = 0; i < 20; i++) read_reg(STA_DATA + 12'(4 * i), station_data[i]);
+      read_counters();
+      read_station(station);
+    end
+    report("bursts around read commands, each station read again at its next visit");
+
     read_stations(touched);
     report("rows of the burst stations read back");
 
@@ -1640,61 +1698,80 @@ module agave_rce_tb;
     logic op;
     int state;
     longint states_hit [2][5];
-    cycle_limit = 100000;
+    longint op_states_hit [2][2][5];
+    cycle_limit = 140000;
     setup(0, 4, 4, 4);
     verify = '0;
     for (int domain = 0; domain < 2; domain++) begin
-      for (int k = 0; k < 5; k++) states_hit[domain][k] = 0;
+      for (int k = 0; k < 5; k++) begin
+        states_hit[domain][k] = 0;
+        op_states_hit[domain][0][k] = 0;
+        op_states_hit[domain][1][k] = 0;
+      end
       for (int offset = 0; offset < 56; offset++) begin
+        for (int pass = 0; pass < 2; pass++) begin
 
-        // Load another group's map first, so that the command reaches its station in the next slots
-        op = (offset % 3 != 0);
-        group = offset % 4;
-        if (op) load_map(group_map[group], group_valid[group]);
-        station = (int'(model.scan) + 3) % 256;
-        if (station % 4 == group) station = (station + 1) % 256;
-        verify[station] = 1'b1;
-        fork
-          begin
-            issue_command(station, op);
-          end
-          begin
-            do cfg_step(); while (!(aw_fire && w_fire));
-            write_edge = now() + 1;
-            while (now() < write_edge + longint'(offset)) step();
-            state = int'(model.command_state);
-            states_hit[domain][state]++;
-            if (domain == 0) begin
-              rst_core_n = 1'b0;
-              step(8);
-              rst_core_n = 1'b1;
-            end else begin
-              axi_abort = 1'b1;
-              cfg_align();
-              rst_cfg_n = 1'b0;
-              cfg_step(16);
-              rst_cfg_n = 1'b1;
+          // Load another group's map first, so that the command reaches its station in the next slots
+          op = (pass == 1);
+          group = offset % 4;
+          if (op) load_map(group_map[group], group_valid[group]);
+          station = (int'(model.scan) + 3) % 256;
+          if (station % 4 == group) station = (station + 1) % 256;
+          verify[station] = 1'b1;
+          $display("test %s: %s reset %0d cycles after the write of %s command to station %0d", test, (domain == 0) ? "core" : "clk_cfg",
+                   offset, op ? "an init" : "a read", station);
+          fork
+            begin
+              issue_command(station, op);
             end
+            begin
+              do cfg_step(); while (!(aw_fire && w_fire));
+              write_edge = now() + 1;
+              while (now() < write_edge + longint'(offset)) step();
+              state = int'(model.command_state);
+              states_hit[domain][state]++;
+              op_states_hit[domain][op][state]++;
+              if (domain == 0) begin
+                rst_core_n = 1'b0;
+                step(8);
+                rst_core_n = 1'b1;
+              end else begin
+                axi_abort = 1'b1;
+                cfg_align();
+                rst_cfg_n = 1'b0;
+                cfg_step(16);
+                rst_cfg_n = 1'b1;
+              end
+            end
+          join
+          axi_abort = 1'b0;
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_bready = 1'b0;
+          while (model.core_reset || model.cfg_reset) step();
+          if (domain == 1) begin
+            loaded_map = '0;
+            loaded_valid = '0;
+            configure(0, 4, 4, 4);
+            step(32);
+            write_reg(CONTROL, 32'd1);
           end
-        join
-        axi_abort = 1'b0;
-        s_axi_awvalid = 1'b0;
-        s_axi_wvalid = 1'b0;
-        s_axi_bready = 1'b0;
-        while (model.core_reset || model.cfg_reset) step();
-        if (domain == 1) begin
-          loaded_map = '0;
-          loaded_valid = '0;
-          configure(0, 4, 4, 4);
-          step(32);
-          write_reg(CONTROL, 32'd1);
+          wait_idle();
         end
-        wait_idle();
       end
       $display("test %s: resets met the command waiting %0d, running %0d, done %0d times, and the block idle %0d times", test,
                states_hit[domain][1], states_hit[domain][2], states_hit[domain][3], states_hit[domain][0]);
       if (states_hit[domain][1] == 0 || states_hit[domain][2] == 0 || states_hit[domain][3] == 0 || states_hit[domain][0] == 0) begin
         fail("the resets did not meet every stage of a command");
+      end
+
+      // Both operations met every stage
+      for (int kind = 0; kind < 2; kind++) begin
+        $display("test %s: %s commands met waiting %0d, running %0d, done %0d times, and the block idle %0d times", test, (kind == 1) ? "init" : "read",
+                 op_states_hit[domain][kind][1], op_states_hit[domain][kind][2], op_states_hit[domain][kind][3], op_states_hit[domain][kind][0]);
+        if (op_states_hit[domain][kind][1] == 0 || op_states_hit[domain][kind][2] == 0 || op_states_hit[domain][kind][3] == 0 || op_states_hit[domain][kind][0] == 0) begin
+          fail($sformatf("the resets did not meet every stage of %s command", (kind == 1) ? "an init" : "a read"));
+        end
       end
       report(domain == 0 ? "core reset in each cycle of a command" : "clk_cfg reset in each cycle of a command");
     end
