@@ -8,8 +8,9 @@ include scripts/checks.mk
 ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
-# Everything from a clean checkout to GDS, then sign-off and the project's own checks
-signoff: final
+# Everything from a clean checkout to GDS and the timing ECO, then sign-off
+# and the project's own checks
+signoff: eco
 	$(MAKE) --no-print-directory signoff-only
 
 signoff-only:

@@ -76,6 +76,11 @@ export CLOCK_LEAF_WINDOW_PS = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 6
 
+# Timing ECO on the routed block
+# Slew and load are repaired on the extracted wiring with a margin, since
+# sign-off's extraction reads slews a few percent above the flow's.
+export ECO_SLEW_MARGIN = 10
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

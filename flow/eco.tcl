@@ -37,12 +37,21 @@ proc report_slack {label} {
 }
 report_slack before
 
+# Count slew and load misses on the extracted wiring
+# Liberty's limits at the slow corner bind; the flow repaired them on
+# estimated wiring only, and routing lengthened some of those nets.
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 # Stop here when nothing needs repair
 # Hold is held to the flow's margin, as in every repair before.
 set margin $::env(HOLD_SLACK_MARGIN)
 set setup_worst [sta::worst_slack -max]
 set hold_worst [sta::worst_slack -min]
-if {$setup_worst >= 0 && $hold_worst >= $margin} {
+set misses [electrical_misses]
+puts "eco: $misses slew and capacitance misses"
+if {$setup_worst >= 0 && $hold_worst >= $margin && $misses == 0} {
     puts "eco: no setup violation and hold within the $margin ps margin, the block is written unchanged"
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -60,6 +69,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 if {$setup_worst < 0} {
     repair_timing -setup -verbose
 }
@@ -92,28 +102,66 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # Legalize only what the repair added or resized
+# Each such cell keeps a site free on both sides. Abutting an untouched
+# flop, a new buffer left the flop's scan enable pin without an access point
+# for the router (DRT-1231).
 set kept {}
+set padded {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend kept $inst
+    } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        dpl::set_padding_inst $inst 1 1
+        lappend padded $inst
     }
 }
 detailed_placement
 foreach inst $kept {
     $inst setPlacementStatus PLACED
 }
+foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+}
+puts "eco: [llength $padded] cells legalized with a free site on each side"
 check_placement -verbose
 
 # Clear the wiring of every net whose pins changed or moved
-set touched {}
+# The nets of the cells beside a changed cell are cleared too, so that the
+# router finds their pins' access afresh.
+set dbu [$block getDbUnitsPerMicron]
+set rows {}
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend changed $inst
     }
+}
+set reach [expr {round(0.5 * $dbu)}]
+set cleared {}
+foreach inst $changed {
+    dict set cleared [$inst getName] $inst
+    set box [$inst getBBox]
+    set height [$box getDY]
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+        if {![dict exists $rows $y]} {
+            continue
+        }
+        foreach entry [dict get $rows $y] {
+            lassign $entry x0 x1 other
+            if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+                dict set cleared [$other getName] $other
+            }
+        }
+    }
+}
+set touched {}
+dict for {name inst} $cleared {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -121,17 +169,28 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+proc clear_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
-puts "eco: [dict size $touched] nets to route again"
+clear_wires [dict values $touched]
+puts "eco: [llength $changed] cells added, resized or moved; [dict size $touched] nets of them and their neighbours to route again"
 
 # Route the touched nets
+# Other nets' old wires can leave a cleared pin without an access point
+# (DRT-1231 on a flop's scan enable pin in the first ECO). The router then
+# stops, and every signal net's wiring is cleared and routed again along
+# the global routes.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+    puts "eco: detailed routing stopped ($message); every signal net is routed again"
+    clear_wires [lmap net [$block getNets] {expr {[$net getSigType] in {POWER GROUND} || [$net isSpecial] ? [continue] : $net}}]
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
 }
@@ -154,3 +213,4 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
 }
 report_slack after
+puts "eco: after, [electrical_misses] slew and capacitance misses on the flow's extraction"

@@ -7,7 +7,7 @@ set modes {func shift}
 set clocks {clk_core clk_cfg}
 set platform build/platform/asap7
 set out build/checks/clock_tree
-set database build/flow/results/asap7/agave_rce/base/6_final.odb
+set database build/flow/results/asap7/agave_rce/eco/6_final.odb
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
 }

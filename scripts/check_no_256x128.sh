@@ -7,10 +7,11 @@ shape=fakeram_256x128
 out=build/checks/no_256x128
 mkdir -p "$out"
 
-results=build/flow/results/asap7/agave_rce/base
+# The synthesized netlist comes from the flow, the final views from its timing ECO
+results=build/flow/results/asap7/agave_rce
 if [ $# -eq 0 ]; then
-  set -- "$results/1_2_yosys.v" "$results/6_final.v" "$results/6_final.def" "$results/6_final.odb" \
-    "$results/6_final.gds" build/platform/asap7
+  set -- "$results/base/1_2_yosys.v" "$results/eco/6_final.v" "$results/eco/6_final.def" "$results/eco/6_final.odb" \
+    "$results/eco/6_final.gds" build/platform/asap7
 fi
 
 failures=0

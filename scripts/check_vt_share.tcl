@@ -1,7 +1,7 @@
 # Threshold-voltage share
 
 set limit 35.0
-set database build/flow/results/asap7/agave_rce/base/6_final.odb
+set database build/flow/results/asap7/agave_rce/eco/6_final.odb
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
 }

@@ -2,6 +2,7 @@
 
 CHECK_THREADS = 3
 CHECK_RESULTS = build/flow/results/asap7/agave_rce/base
+CHECK_FINAL = build/flow/results/asap7/agave_rce/eco
 CHECK_OUT = build/checks
 CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 
@@ -38,7 +39,7 @@ check-vt-share:
 # The same database with every cell moved to SLVT must fail
 check-vt-share-selftest:
 	mkdir -p $(CHECK_OUT)/selftest
-	CASE_SOURCE_DB=$(CHECK_RESULTS)/6_final.odb CASE_TARGET_DB=$(CHECK_OUT)/selftest/all_slvt.odb \
+	CASE_SOURCE_DB=$(CHECK_FINAL)/6_final.odb CASE_TARGET_DB=$(CHECK_OUT)/selftest/all_slvt.odb \
 		$(CHECK_OPENROAD) tests/cases/vt_all_slvt.tcl
 	if CHECK_DB=$(CHECK_OUT)/selftest/all_slvt.odb $(CHECK_OPENROAD) scripts/check_vt_share.tcl \
 		> $(CHECK_OUT)/selftest/vt_share.log 2>&1; then \
@@ -69,13 +70,13 @@ scan-shift:
 # A cut chain must fail the trace, and a flop that captures D must fail the shift
 scan-shift-selftest:
 	mkdir -p $(CHECK_OUT)/selftest
-	tclsh tests/cases/scan_fault.tcl cut $(CHECK_RESULTS)/6_final.v $(CHECK_OUT)/selftest/scan_cut.v
+	tclsh tests/cases/scan_fault.tcl cut $(CHECK_FINAL)/6_final.v $(CHECK_OUT)/selftest/scan_cut.v
 	if SCAN_SHIFT_DIR=$(CHECK_OUT)/selftest/scan_cut scripts/scan_shift_sim.sh $(CHECK_OUT)/selftest/scan_cut.v \
 		> $(CHECK_OUT)/selftest/scan_cut.log 2>&1; then \
 		cat $(CHECK_OUT)/selftest/scan_cut.log; echo "scan-shift-selftest: a cut chain passed"; exit 1; \
 	fi
 	grep "FAIL chain .* is broken" $(CHECK_OUT)/selftest/scan_cut.log
-	tclsh tests/cases/scan_fault.tcl tied $(CHECK_RESULTS)/6_final.v $(CHECK_OUT)/selftest/scan_tied.v
+	tclsh tests/cases/scan_fault.tcl tied $(CHECK_FINAL)/6_final.v $(CHECK_OUT)/selftest/scan_tied.v
 	if SCAN_SHIFT_DIR=$(CHECK_OUT)/selftest/scan_tied scripts/scan_shift_sim.sh $(CHECK_OUT)/selftest/scan_tied.v \
 		> $(CHECK_OUT)/selftest/scan_tied.log 2>&1; then \
 		cat $(CHECK_OUT)/selftest/scan_tied.log; echo "scan-shift-selftest: a flop with scan_en held low passed"; exit 1; \

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-netlist=${1:-build/flow/results/asap7/agave_rce/base/6_final.v}
+netlist=${1:-build/flow/results/asap7/agave_rce/eco/6_final.v}
 out=${SCAN_SHIFT_DIR:-build/checks/scan_shift}
 platform=build/platform/asap7
 cells=$platform/verilog/stdcell

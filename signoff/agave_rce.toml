@@ -8,8 +8,8 @@ related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
 synth = "build/flow/results/asap7/agave_rce/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/agave_rce/base/6_final.odb"
-gds = "build/flow/results/asap7/agave_rce/base/6_final.gds"
+odb = "build/flow/results/asap7/agave_rce/eco/6_final.odb"
+gds = "build/flow/results/asap7/agave_rce/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -36,6 +36,11 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "the SoC reset controller drives both resets asynchronously"
+
+# Registers that synthesis renamed
+[[retimed]]
+registers = ["u_chain.chain_code*"]
+reason = "synthesis packs the four 10-bit words of the chain builder's code register into two 20-bit words, so the final netlist's chain_code[1][0] to [1][9] hold the RTL's chain_code[2] and a match by name pairs the wrong flops; equiv proves the final netlist against the synthesized one, and gatesim runs every bench run on both"
 
 [power]
 mode = "func"
