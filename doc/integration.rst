@@ -131,6 +131,12 @@ and committed as ``signoff/agave_rce.feed.toml``. An SoC whose bumps stand
 further apart, or off these crossings, must run the block's drop again at
 its own points.
 
+At these points, with the sustained workload's activity (66.2 mW in all,
+the SRAMs at the power that their views and the specification give), the
+block's static drop is 1.643% of the supply (11.5 mV), in the sign-off run
+recorded as the layout of the frozen RTL after its timing ECO. That leaves
+1.357% of the 3% budget for the SoC's grid down to the block's M9.
+
 Routing layers
 --------------
 

@@ -44,3 +44,21 @@ without fill.
      - 0
      - 0 (router), drc passed
      - 9,120
+   * - :doc:`2026-12-26-frozen-rtl`
+     - ``ca6cc51`` RTL, ``d858abd`` flow
+     - GDS and full sign-off, FAIL
+     - +0.046
+     - 0
+     - -0.0001 (FF)
+     - 0
+     - 0 (router), drc passed
+     - 8,905
+   * - :doc:`2026-12-26-frozen-rtl`, after ``make eco``
+     - ``5fcffcb``
+     - GDS and full sign-off, PASS
+     - +0.045
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0 (router), drc passed
+     - 8,919

@@ -8,42 +8,50 @@ four-entry retry chain. It is closed as one hard macro, `agave_rce`, on ASAP7
 at 800 MHz, with ten `fakeram_256x64` SRAMs and about 64,000 cells at four
 refresh lanes.
 
-<img src="runs/img/final_firstpass.png" width="420" alt="agave_rce, first routed layout">
+<img src="runs/img/final_frozen.png" width="420" alt="agave_rce, routed layout of the frozen RTL">
 
-The picture shows the first routed layout (cells and macros, wiring hidden):
-statistics banks in the north and south rows, the station-table pair on the
-east edge, the clock ports at the southwest corner.
+The picture shows the routed layout of the frozen RTL after its timing ECO
+(cells and macros, wiring hidden): statistics banks in the north and south
+rows, the station-table pair on the east edge, the clock ports at the
+southwest corner.
 
 ## Targets
 
-Figures from the first full pass come from a layout routed from the RTL
-before commit `d4d05af`; see its run record.
+Layout figures come from the full sign-off of the frozen RTL's layout after
+the timing ECO, which gave `SIGNOFF PASS`, recorded in
+[runs/2026-12-26-frozen-rtl.rst](runs/2026-12-26-frozen-rtl.rst) and
+`runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Completion latency | at most 6 cycles | 6 | bench `test=workload`, commit `6d5d8b6` |
-| Query latency | at most 7 cycles | 7 | bench `test=workload`, commit `6d5d8b6` |
-| Completion and query interval | at most 4 cycles | 4, 4 | bench `test=workload`, commit `6d5d8b6` |
-| Refresh interval | at most 4 cycles | 4.0 | bench `test=workload`, commit `6d5d8b6` |
-| Setup slack, SS, 5% OCV, both modes | at least 0 | +36.2 ps | [first pass](runs/2026-12-25-first-pass.rst) |
-| Hold slack, SS and FF | at least 0 | +3.4 ps | [first pass](runs/2026-12-25-first-pass.rst) |
-| Clock insertion delay | at most 350 ps | 344.2 ps at SS | [first pass](runs/2026-12-25-first-pass.rst) |
-| Clock skew | at most 80 ps | 97.0 ps at SS, missed | [first pass](runs/2026-12-25-first-pass.rst) |
-| SLVT share of cells | at most 35% | 19.92% | [first pass](runs/2026-12-25-first-pass.rst) |
-| Starting utilization | 52% | 51.96% | [placement](runs/2026-12-25-size-and-place.rst) |
-| Static IR drop per rail | at most 3% | not measured by sign-off; flow estimate 4.78% on VDD, missed | [first pass](runs/2026-12-25-first-pass.rst) |
-| No 256x128 macro | none in netlist or layout | none | [first pass](runs/2026-12-25-first-pass.rst) |
-| DRC, LVS | clean | pass | [first pass](runs/2026-12-25-first-pass.rst) |
+| Completion latency | at most 6 cycles | 6 | sign-off bench `test=workload` |
+| Query latency | at most 7 cycles | 7 | sign-off bench `test=workload` |
+| Completion and query interval | at most 4 cycles | 4, 4 | sign-off bench `test=workload` |
+| Refresh interval | at most 4 cycles | 4.0 | sign-off bench `test=workload` |
+| Setup slack, SS, 5% OCV, both modes | at least 0 | +44.9 ps | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) |
+| Hold slack, SS, TT and FF, both modes | at least 0 | +4.2 ps at FF | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) |
+| Clock insertion delay, every sink | at most 350 ps | 284.9 ps at SS | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), project script |
+| Clock skew, every sink | at most 80 ps | 65.2 ps at SS (clk_core) | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), project script |
+| SLVT share of cells | at most 35% | 20.80% | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), project script |
+| Utilization | 52% at the floorplan | 52.0% at the floorplan, 54.3% routed | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) |
+| Static IR drop per rail | at most 3% | 1.643% (11.5 mV) at the feed points of the integration notes | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) |
+| Power, sustained workload | recorded | 66.2 mW, 48.0 mW of it in the SRAMs | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) |
+| No 256x128 macro | none in netlist or layout | none | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), project script |
+| Scan shift through every chain | passes | 8 chains, 1,511 cycles | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), project script |
+| DRC, LVS | clean | pass | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) |
 
 ## Status
 
-The block is not signed off. The first full pass took it to GDS and ran the
-complete sign-off: setup, hold, clock checks, DRC and LVS pass, and every miss
-is listed in `signoff/pending` with its figure and cause. The function checks
-fail on that layout because it predates two RTL fixes. Power and IR drop were
-not measured by sign-off, and the flow's own estimate of the drop misses 3%.
-The clk_core skew misses 80 ps. The refresh interval, missed on the first
-pass at 4.002 cycles, is met at 4.0 by the frozen RTL. Only `SIGNOFF PASS`
+The block is signed off: `signoff run signoff/agave_rce.toml` gave
+`SIGNOFF PASS` (28 checks passed, none open) on the layout of the frozen RTL
+after its timing ECO, and the project's own checks (clock tree, SLVT share,
+no 256x128, scan shift, four-state reset) passed on the same layout. Nothing
+stands in `signoff/pending`. The figures are recorded in `runs/signoff.csv`.
+
+Left to do: the hand-off views (`make handoff`) are not yet written or
+checked, and the timing ECO's incremental detailed route stops with a pin
+without access point (DRT-1231), so the stage reroutes every signal net,
+which takes as long as the flow's own detailed route. Only `SIGNOFF PASS`
 from `signoff` counts as signed off.
 
 ## Documents
@@ -69,7 +77,9 @@ withdrawn `fakeram_256x128` from its views.
 | `make ci` | the test command that CI runs through `.ci/run` |
 | `make place` | synthesis, scan, floorplan, power grid and placement |
 | `make final` | the flow to GDS |
-| `make signoff` | the flow to GDS from a clean checkout, `signoff run`, and the project's own checks |
+| `make eco` | the scripted timing ECO on the routed block, to GDS |
+| `make feed-points` | sign-off's power sources from the floorplan's supply straps |
+| `make signoff` | the flow and the ECO to GDS from a clean checkout, `signoff run`, and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for the SoC |
 
 `make ci` runs the sign-off checks `lock`, `design`, `bench`, `mutants` and
