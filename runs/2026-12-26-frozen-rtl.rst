@@ -188,6 +188,10 @@ gave:
      - intervals 4, 4 and 4.0 cycles; latencies 6 and 7; mutants 30 of 30
        and 20 of 20; lines 100%, branches 99.64%
 
+A second ``signoff run`` on commit ``43eda0d``, which holds the record, gave
+``SIGNOFF PASS agave_rce: 29 passed``, with ``record`` 19 of 19 items
+within 2% of ``runs/signoff.csv``.
+
 The worst setup path runs from the core reset synchronizer's output to
 ``u_regs/u_axi/s_axi_rdata[16]`` in clk_cfg; the worst hold path at FF
 runs between two rate-table entries' registers.
