@@ -52,7 +52,7 @@ set hold_worst [sta::worst_slack -min]
 set misses [electrical_misses]
 puts "eco: $misses slew and capacitance misses"
 if {$setup_worst >= 0 && $hold_worst >= $margin && $misses == 0} {
-    puts "eco: no setup violation and hold within the $margin ps margin, the block is written unchanged"
+    puts "eco: no setup violation, hold within the $margin ps margin and no slew or load miss, the block is written unchanged"
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
@@ -102,9 +102,9 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # Legalize only what the repair added or resized
-# Each such cell keeps a site free on both sides. Abutting an untouched
-# flop, a new buffer left the flop's scan enable pin without an access point
-# for the router (DRT-1231).
+# Each such cell keeps a site free on both sides, against new cells abutting
+# untouched pins. In the ECO of the frozen RTL's layout this did not cure
+# the router's DRT-1231 below, whose cause was not found.
 set kept {}
 set padded {}
 foreach inst [$block getInsts] {
@@ -130,7 +130,8 @@ check_placement -verbose
 
 # Clear the wiring of every net whose pins changed or moved
 # The nets of the cells beside a changed cell are cleared too, so that the
-# router finds their pins' access afresh.
+# router finds their pins' access afresh. In the ECO of the frozen RTL's
+# layout this did not cure DRT-1231 either.
 set dbu [$block getDbUnitsPerMicron]
 set rows {}
 set changed {}
@@ -181,14 +182,23 @@ clear_wires [dict values $touched]
 puts "eco: [llength $changed] cells added, resized or moved; [dict size $touched] nets of them and their neighbours to route again"
 
 # Route the touched nets
-# Other nets' old wires can leave a cleared pin without an access point
-# (DRT-1231 on a flop's scan enable pin in the first ECO). The router then
-# stops, and every signal net's wiring is cleared and routed again along
-# the global routes.
+# The incremental route can stop with a pin that has no access point
+# (DRT-1231, on a flop's scan enable pin in the ECO of the frozen RTL's
+# layout). Every signal net's wiring is then cleared and routed again along
+# the global routes. Any other error stops the stage.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message options]} {
+    if {![string match *DRT-1231* $message]} {
+        return -options $options $message
+    }
     puts "eco: detailed routing stopped ($message); every signal net is routed again"
-    clear_wires [lmap net [$block getNets] {expr {[$net getSigType] in {POWER GROUND} || [$net isSpecial] ? [continue] : $net}}]
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+            lappend signal_nets $net
+        }
+    }
+    clear_wires $signal_nets
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
 if {![design_is_routed]} {
