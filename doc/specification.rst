@@ -23,10 +23,6 @@ with that RTL at commit ``6d5d8b6``, which is the first commit whose bench
 passes on the frozen RTL; the bench of ``ca6cc51`` itself fails 5 of its 11
 runs, on the S5 change that its model did not yet follow.
 
-An init command, and a station skipped for a parity error, each take a slot
-in which no refresh is counted, so the sustained refresh rate of one per
-four cycles holds only in a window without either.
-
 Units
 -----
 
@@ -474,3 +470,7 @@ Latencies and throughput
    * - Completions and queries sustained
      - one per slot each
      - one per 4 cycles
+
+An init command, and a station skipped for a parity error, each take a slot
+in which no refresh is counted, so the sustained refresh rate of one per
+four cycles holds only in a window without either.

@@ -24,10 +24,10 @@ the timing ECO, which gave `SIGNOFF PASS`, recorded in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Completion latency | at most 6 cycles | 6 | sign-off bench `test=workload` |
-| Query latency | at most 7 cycles | 7 | sign-off bench `test=workload` |
-| Completion and query interval | at most 4 cycles | 4, 4 | sign-off bench `test=workload` |
-| Refresh interval | at most 4 cycles | 4.0 | sign-off bench `test=workload` |
+| Completion latency | at most 6 cycles | 6 | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), sign-off bench `test=workload` |
+| Query latency | at most 7 cycles | 7 | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), sign-off bench `test=workload` |
+| Completion and query interval | at most 4 cycles | 4, 4 | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), sign-off bench `test=workload` |
+| Refresh interval | at most 4 cycles | 4.0 | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), sign-off bench `test=workload` |
 | Setup slack, SS, 5% OCV, both modes | at least 0 | +44.9 ps | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) |
 | Hold slack, SS, TT and FF, both modes | at least 0 | +4.2 ps at FF | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) |
 | Clock insertion delay, every sink | at most 350 ps | 284.9 ps at SS | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), project script |
