@@ -111,7 +111,7 @@ buffers.
 Timing ECO
 ----------
 
-``make eco`` (``flow/eco.tcl``, 12 threads) read the routed block with the
+``make eco`` (``flow/eco.tcl`` as committed in ``5fcffcb``, 12 threads) read the routed block with the
 flow's own extraction at both corners, where it found hold at fast 3.7 ps
 short on one endpoint and 92 slew and capacitance misses.
 
@@ -138,7 +138,9 @@ short on one endpoint and 92 slew and capacitance misses.
      - setup +44.9 ps at slow, hold +3.6 ps at fast, no slew or load miss
 
 The cause of DRT-1231 was not found; the stage falls back to the full
-detailed route, which took as long as the flow's own. Cell count 71,406,
+detailed route, which took as long as the flow's own. Commit ``1f5c429``
+later limited that fallback to DRT-1231, so that any other router error
+stops the stage; the stage was not run again after it. Cell count 71,406,
 standard-cell area 9,053.7 um2 (from 9,039.9).
 
 Sign-off after the ECO
