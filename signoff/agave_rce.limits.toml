@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; the bar is set at twice that as a ceiling.
+# The requirements estimate about 50,000 cells; the smallest lane count (four)
+# synthesizes to about 64,000. The setting is a ceiling above both.
 cells = 100000
 
 [limits]
@@ -97,3 +98,11 @@ max = 6
 [[goal]]
 figure = "bench_query_latency"
 max = 7
+
+# Outline fixed at RTL freeze: 15,401.7 um2 of cells (flops at scan area) and
+# SRAMs at 52% core utilization, 1.3:1 east-west, 2.16 um core margin, snapped
+# to rows and sites (201.204 x 154.710 um die)
+[[goal]]
+figure = "die_area_um2"
+min = 31000
+max = 31200
