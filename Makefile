@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: platform synth floorplan place place-report cts route final final-timing eco feed-points handoff power-grid ci-place check-floorplan check-floorplan-rejects clean-flow
+.PHONY: platform synth floorplan place place-report cts route final final-timing eco feed-points check-feed-points check-feed-points-selftest handoff power-grid ci-place check-floorplan check-floorplan-rejects clean-flow
 
 # Platform without the withdrawn SRAM shape
 platform: $(PLATFORM_COPY).stamp
@@ -74,6 +74,25 @@ power-grid: eco
 feed-points: floorplan
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/feed_points.tcl RUN_LOG_NAME_STEM=feed_points \
 		FEED_POINTS_DB=$(RESULTS)/2_floorplan.odb FEED_POINTS_TOML=$(CURDIR)/signoff/agave_rce.feed.toml
+
+# The feed points built again from the floorplan must equal the committed ones
+FEED_CHECK = $(CURDIR)/build/checks/feed_points
+check-feed-points: floorplan
+	mkdir -p $(FEED_CHECK)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/feed_points.tcl RUN_LOG_NAME_STEM=feed_points_check \
+		FEED_POINTS_DB=$(RESULTS)/2_floorplan.odb FEED_POINTS_TOML=$(FEED_CHECK)/agave_rce.feed.toml
+	scripts/compare_feed_points.sh signoff/agave_rce.feed.toml $(FEED_CHECK)/agave_rce.feed.toml
+
+# A committed file with one point moved must fail the comparison
+check-feed-points-selftest:
+	mkdir -p $(FEED_CHECK)
+	sed '0,/M9", 21.060/s//M9", 21.114/' signoff/agave_rce.feed.toml > $(FEED_CHECK)/moved.feed.toml
+	if scripts/compare_feed_points.sh $(FEED_CHECK)/moved.feed.toml signoff/agave_rce.feed.toml \
+		> $(FEED_CHECK)/selftest.log 2>&1; then \
+		cat $(FEED_CHECK)/selftest.log; echo "check-feed-points-selftest: a moved point passed"; exit 1; \
+	fi
+	grep "FAIL" $(FEED_CHECK)/selftest.log
+	@echo "check-feed-points-selftest: PASS, the comparison fails on a moved point"
 
 # Views for the SoC, from the block after the ECO
 handoff: eco

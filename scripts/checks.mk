@@ -9,9 +9,9 @@ CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 .PHONY: checks checks-selftest check-clock-tree check-clock-tree-selftest check-vt-share check-vt-share-selftest \
 	check-no-256x128 check-no-256x128-selftest scan-shift scan-shift-selftest
 
-checks: check-clock-tree check-vt-share check-no-256x128 scan-shift
+checks: check-clock-tree check-vt-share check-no-256x128 scan-shift check-feed-points
 
-checks-selftest: check-clock-tree-selftest check-vt-share-selftest check-no-256x128-selftest scan-shift-selftest
+checks-selftest: check-clock-tree-selftest check-vt-share-selftest check-no-256x128-selftest scan-shift-selftest check-feed-points-selftest
 
 # Insertion delay and skew at every corner and mode
 check-clock-tree:

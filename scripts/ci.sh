@@ -38,6 +38,11 @@ step flow-place make ci-place NUM_CORES="${NUM_CORES:-8}"
 # Constraints and taps on the placed database
 step signoff-early signoff run signoff/agave_rce.toml --early build/flow/results/asap7/agave_rce/base/3_3_place_gp.odb --out build/ci/signoff-early
 
+# The committed feed points against the ones built from the floorplan, and
+# the comparison's failure on a moved point
+step feed-points make check-feed-points NUM_CORES="${NUM_CORES:-8}"
+step feed-points-selftest make check-feed-points-selftest
+
 # Floorplan check on a bad settings file
 step floorplan-selftest make check-floorplan-rejects NUM_CORES="${NUM_CORES:-8}"
 
