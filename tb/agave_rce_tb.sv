@@ -455,6 +455,32 @@ module agave_rce_tb;
     end
   endfunction
 
+  // Count checked responses whose row has one valid slot and a ranking that names it, split by the probe decision. A probe
+  // then equals best, so the slot must lead the chain twice with the probe's count of 1 in entry 1.
+  longint single_slot_probes = 0;
+  longint single_slot_plain = 0;
+
+  function automatic void count_single_slot();
+    logic [127:0] row;
+    logic [15:0] valid;
+    for (int i = 0; i < 4; i++) begin
+      if (model.qp_valid[i] && model.qp_read[i] + 4 == model.cycle) begin
+        row = model.qp_row[i];
+        valid = {row[111:104], row[47:40]};
+        if (!model.parity_bad(row) && $countones(valid) == 1 && valid[row[51:48]] && row[115:112] == row[51:48]) begin
+          if (model.qp_probe[i]) begin
+            single_slot_probes++;
+            if (rsp_data[3:0] != row[51:48] || rsp_data[20:17] != row[51:48] || rsp_data[23:21] != 3'd1) begin
+              fail($sformatf("probe of a station whose one valid slot is %0d answered%s", row[51:48], describe_chain(rsp_data)));
+            end
+          end else begin
+            single_slot_plain++;
+          end
+        end
+      end
+    end
+  endfunction
+
   function automatic void compare_outputs();
     longint value;
     if (cmp_ready !== m_cmp_ready) fail($sformatf("cmp_ready is %b, expected %b (phase %0d)", cmp_ready, m_cmp_ready, model.phase));
@@ -469,6 +495,7 @@ module agave_rce_tb;
       if (rsp_data !== m_rsp_data) fail($sformatf("rsp_data is%s, expected%s", describe_chain(rsp_data), describe_chain(m_rsp_data)));
       checked_responses++;
       count_retry_bits();
+      count_single_slot();
     end
     if (s_axi_awready !== m_awready) fail($sformatf("s_axi_awready is %b, expected %b", s_axi_awready, m_awready));
     if (s_axi_wready !== m_wready) fail($sformatf("s_axi_wready is %b, expected %b", s_axi_wready, m_wready));
@@ -1414,6 +1441,15 @@ module agave_rce_tb;
 
   // Query timing, probes and retry counts
 
+  // Give a record a used entry on a chosen slot
+  function automatic logic [71:0] slot_record(input int station, input int slot);
+    logic [71:0] record;
+    record = random_record(station);
+    record[8 +: 4] = 4'(slot);
+    if (record[12 +: 6] == 6'd0) record[12 +: 6] = 6'(between(1, 63));
+    return record;
+  endfunction
+
   task automatic test_queries();
     longint start;
     int station;
@@ -1425,6 +1461,12 @@ module agave_rce_tb;
     int budget;
     int loads;
     int candidate;
+    int single_station [4];
+    int single_slot [4];
+    logic [15:0] mask;
+    logic [255:0] pending;
+    logic [3:0] ranked [4];
+    int index;
     cycle_limit = 80000;
     setup(0, 4, 2, 4);
     cmp_random = 1'b1;
@@ -1552,6 +1594,64 @@ module agave_rce_tb;
     $display("test %s: probes placed ahead of best %0d, behind best %0d", test, probe_ahead, probe_behind);
     if (probe_ahead == 0 || probe_behind == 0) fail("probe insertion was not seen on both sides of best");
     report("probe insertion");
+
+    // Stations with one valid slot: slot 0, slot 15 and two between. +extra_valid_slot adds a second valid slot to each
+    // mask, so that the ranking check below must fail.
+    single_slot[0] = 0;
+    single_slot[1] = 15;
+    single_slot[2] = between(1, 7);
+    single_slot[3] = between(8, 14);
+    write_reg(SAMPLE_PERIOD, 32'd1);
+    step(40);
+    pending = '0;
+    for (int i = 0; i < 4; i++) begin
+      mask = 16'd1 << single_slot[i];
+      if ($test$plusargs("extra_valid_slot")) mask = mask | (16'd1 << ((single_slot[i] + 5) % 16));
+      station = (int'(model.scan) + 16) % 256;
+      while (pending[station]) station = (station + 1) % 256;
+      load_map(map_of(station), mask);
+      issue_command(station, 1'b1);
+      wait_idle();
+      single_station[i] = station;
+      pending[station] = 1'b1;
+      $display("test %s: station %0d initialized with valid mask 0x%04h", test, station, mask);
+    end
+
+    // Send records and queries through two scans, so that every station is refreshed and ranked twice
+    cmp_random = 1'b1;
+    cmp_percent = 30;
+    for (int k = 0; k < 300; k++) begin
+      qry_plan.push_back('{query: random_query(single_station[k % 4]), at: 64'(now())});
+      if (k % 8 == 0) begin
+        index = (k / 8) % 4;
+        cmp_plan.push_back('{record: slot_record(single_station[index], single_slot[index]), at: 64'(now())});
+      end
+      step(8);
+    end
+    traffic_off();
+    report("queries to stations with one valid slot");
+
+    // Read the ranking back in scan order: best, second, reliable and the probe slot must all name the valid slot
+    while (pending != '0) begin
+      station = next_in_scan(pending, 3, 256, -1);
+      read_station(station);
+      pending[station] = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        if (single_station[i] == station) index = i;
+      end
+      ranked = '{station_data[17][19:16], station_data[17][23:20], station_data[17][27:24], station_data[19][19:16]};
+      $display("test %s: station %0d ranks best %0d, second %0d, reliable %0d, probe %0d", test, station, ranked[0], ranked[1], ranked[2], ranked[3]);
+      foreach (ranked[j]) begin
+        if (int'(ranked[j]) != single_slot[index]) begin
+          fail($sformatf("station %0d with slot %0d alone valid ranks best %0d, second %0d, reliable %0d, probe %0d", station, single_slot[index],
+                         ranked[0], ranked[1], ranked[2], ranked[3]));
+          break;
+        end
+      end
+    end
+    $display("test %s: responses checked from rows with one valid slot: %0d probe queries, %0d others", test, single_slot_probes, single_slot_plain);
+    if (single_slot_probes == 0 || single_slot_plain == 0) fail("no probe query, or no other query, was answered from a row with one valid slot");
+    report("stations with one valid slot");
     read_counters();
   endtask
 
