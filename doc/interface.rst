@@ -352,12 +352,14 @@ paths.
      - ``CMP_COUNT``
      - RO, core
      - 0
-     - completion records accepted, modulo 2\ :sup:`32`
+     - completion records accepted on the completion port, counted by the
+       completion ingest, modulo 2\ :sup:`32`
    * - 0x024
      - ``QRY_COUNT``
      - RO, core
      - 0
-     - queries accepted
+     - queries accepted on the query port, counted by the chain builder,
+       modulo 2\ :sup:`32`
    * - 0x028
      - ``REFRESH_COUNT``
      - RO, core
