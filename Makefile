@@ -95,24 +95,39 @@ check-feed-points-selftest:
 	@echo "check-feed-points-selftest: PASS, the comparison fails on a moved point"
 
 # Views for the SoC, from the block after the ECO
-handoff: eco
-	$(MAKE) --no-print-directory $(HANDOFF)/agave_rce.gds
+# handoff-only writes them from the ECO's results as they stand and runs no flow stage. Each
+# timing view gets an OpenROAD session of its own, and the timing models read the constraints
+# that the sessions before them wrote.
+HANDOFF_LOGS = $(HANDOFF)_logs
+HANDOFF_RUN = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl LOG_DIR=$(HANDOFF_LOGS) HANDOFF_DIR=$(HANDOFF)
+HANDOFF_MODELS = func:SS func:TT func:FF shift:SS
 
-$(HANDOFF)/agave_rce.gds: $(ECO_RESULTS)/6_final.gds flow/handoff.tcl constraints/agave_rce_flow.sdc
-	mkdir -p $(HANDOFF)
-	for corner in SS TT FF; do \
-		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_liberty_$$corner \
-			HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=liberty HANDOFF_CORNER=$$corner HANDOFF_MODE=func || exit 1; \
-	done
+.PHONY: handoff-only handoff-views
+
+handoff: eco
+	$(MAKE) --no-print-directory handoff-only
+	$(MAKE) --no-print-directory check-handoff
+
+handoff-only:
+	rm -f $(HANDOFF)/agave_rce*
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_layout HANDOFF_VIEW=layout
 	for mode in func shift; do \
-		$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
-			HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=constraints HANDOFF_CORNER=SS HANDOFF_MODE=$$mode || exit 1; \
+		$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_sdc_$$mode HANDOFF_VIEW=constraints HANDOFF_MODE=$$mode || exit 1; \
 	done
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_lef \
-		HANDOFF_DIR=$(HANDOFF) HANDOFF_VIEW=abstract HANDOFF_CORNER=TT HANDOFF_MODE=func
-	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/agave_rce.v
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/agave_rce.spef
+	for model in $(HANDOFF_MODELS); do \
+		mode=$${model%:*}; corner=$${model#*:}; \
+		$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_liberty_$${mode}_$$corner \
+			HANDOFF_VIEW=liberty HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner || exit 1; \
+	done
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/agave_rce.gds
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/agave_rce.spef
+	ls -l $(HANDOFF)
+
+# Committed copies of the abstract and the timing models, from the views last written
+handoff-views:
+	mkdir -p views
+	cp $(HANDOFF)/agave_rce.lef $(HANDOFF)/agave_rce_*.lib views/
 
 # Timing of mode func at the slow corner, congestion and a picture
 place-report: place

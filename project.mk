@@ -1,6 +1,8 @@
 # Agave-RCE project targets
 
 include scripts/checks.mk
+include scripts/handoff.mk
+include scripts/notes.mk
 
 .PHONY: ci signoff signoff-only own-checks
 

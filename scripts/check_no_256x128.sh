@@ -61,8 +61,8 @@ for path in "$@"; do
   fi
   case "$path" in
 
-    # Netlists and DEF are text
-    *.v|*.def)
+    # Netlists, DEF and the text views are searched as text
+    *.v|*.def|*.lef|*.lib|*.sdc|*.spef)
       count=$(grep -c -w "$shape" "$path" || true)
       echo "no_256x128: $path has $count lines naming $shape"
       [ "$count" -eq 0 ] || fail "$path names $shape"
@@ -107,7 +107,7 @@ for path in "$@"; do
     # Search every file of the platform copy, compressed ones too
     *)
       if [ ! -d "$path" ]; then
-        fail "$path is neither a netlist, DEF, database, GDS nor platform folder"
+        fail "$path is neither a netlist, DEF, LEF, Liberty, SDC, SPEF, database, GDS nor platform folder"
         continue
       fi
       missing=0
