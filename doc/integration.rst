@@ -8,31 +8,58 @@ connect, time and power it. Ports and registers are in :doc:`interface`.
 Hand-off views
 --------------
 
-``make handoff`` writes these views from the final layout into
-``build/handoff``. No set of views has been released yet: they are written
-once the layout of the frozen RTL is signed off.
+``make handoff`` writes every view from the layout after the timing ECO into
+``build/handoff`` and then checks them (``make check-handoff``). Each timing
+model and each mode's constraints are written in an OpenROAD session of
+their own, with one corner loaded. The abstract and the timing models are
+also committed in ``views/``, and sign-off compares them with the ones just
+built.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Notes
    * - Layout
      - ``agave_rce.gds``
+     - The SRAM cells are empty: the kit gives ``fakeram_256x64`` as LEF and
+       Liberty only, so you must merge the memory layout at the SoC.
    * - Abstract
      - ``agave_rce.lef``
+     - Signal pins on M4 on the east and west edges, and on M5 on the north
+       edge and for the two clock ports on the south edge. M1 to M8 are
+       obstructed but for a track beside each pin, and M9 but for its
+       supply straps, which are the VDD and VSS pins.
    * - Timing models
      - ``agave_rce_ss.lib``, ``agave_rce_tt.lib``, ``agave_rce_ff.lib``
-   * - Netlist
-     - ``agave_rce.v``
+       (mode func), ``agave_rce_shift_ss.lib`` (mode shift)
+     - The block's 5% OCV is already in every figure, so you must not derate
+       the ``agave_rce`` cell again.
+   * - Netlists
+     - ``agave_rce.v``, ``agave_rce_lvs.v``
+     - The first has no fill, decap or tap cells. The second keeps decap and
+       tap cells and has supply pins, for LVS at the SoC.
    * - Parasitics
      - ``agave_rce.spef``
+     -
    * - Constraints
      - ``agave_rce_func.sdc``, ``agave_rce_shift.sdc``
+     - Plain SDC with every figure resolved. The port budgets name a register
+       with ``-reference_pin``, so they apply to the netlist, not to the
+       timing model.
 
-Each timing model is written in a session of its own with one corner loaded,
-from the constraints without the port driving cell, so the fast model carries
-the fast clock-to-output.
+The timing models have these limits, which you must cover at the SoC:
+
+- Each output arc carries the latest clock-to-output only. The earliest
+  arrival at an output is up to 291 ps sooner at SS (``qry_ready``), so a
+  hold check at the SoC against the model is optimistic. Use the netlist and
+  parasitics for hold on the block's outputs.
+- The shift model has arcs on only part of the chains. OpenSTA leaves the
+  registers behind a clock gate untimed when the gate's test enable is held
+  high, as it is in shift. The block's own sign-off times them.
+- Setup and hold at the inputs are single values at zero input slew, and
+  clock-to-output is exact at the 4 fF load of the block's sign-off.
 
 Clocks
 ------
@@ -46,16 +73,23 @@ to the uncertainty between the two clocks in both directions, so a larger
 difference is not covered by the block's sign-off.
 
 The block's insertion delay from its clock port to its registers is at most
-350 ps, so that it balances with the MAC's port registers. The measured
-figures are in the run records.
+350 ps, so that it balances with the MAC's port registers. The timing models
+carry the insertion in their clock-to-output, setup and hold figures, and the
+constraints' header gives each clock's mean arrival at the registers, which
+is what you balance against. On the signed-off layout (run record of the
+frozen RTL) the mean arrivals are 253.3 ps at SS, 202.6 ps at TT and 177.1 ps
+at FF for clk_core, and 257.1, 206.8 and 181.4 ps for clk_cfg, and the
+largest insertion is 284.9 ps at SS.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_cfg_n`` may be driven asynchronously; each enters a
-two-flop synchronizer. The clocks must run while a reset is asserted, and the
-minimum lengths in :doc:`interface` must be met. A reset of one domain alone
-is allowed and its effects are specified.
+``rst_core_n`` and ``rst_cfg_n`` may be driven asynchronously, and each
+enters a two-flop synchronizer. The clocks must run while a reset is
+asserted. Hold ``rst_core_n`` low for at least 8 clk_core cycles and
+``rst_cfg_n`` for at least 16 clk_cfg cycles. The two resets may be released
+in either order, and a reset of one domain alone is allowed. What each reset
+clears and what survives it is given in :doc:`interface`.
 
 Port budgets
 ------------
@@ -147,5 +181,18 @@ Scan
 ----
 
 Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one
-clock domain. Shift them with ``scan_en`` and ``test_mode`` at 1 and both
-clocks at 10 ns. ``scan_en`` and ``test_mode`` must be 0 in functional mode.
+clock domain. Chains 0 to 6 hold 914 clk_core registers each and are not
+inverted. Chain 7 holds 1,255 clk_cfg registers and its ``scan_out`` is
+inverted, because every scan flop shifts through its inverting output and
+the chain holds an odd number of them. Shift them
+with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns, for at
+least 1,255 cycles to flush every chain. ``scan_en`` and ``test_mode`` must
+be 0 in functional mode.
+
+Estimates
+---------
+
+The SRAM model has a typical view only, with its timing used at every
+corner. The power of the SRAMs (2.5 mW each at full activity), their hold
+requirement at the write-data inputs, and the static drop that follows from
+them are therefore estimates.

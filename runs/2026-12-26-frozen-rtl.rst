@@ -194,9 +194,13 @@ A second ``signoff run`` on commit ``43eda0d``, which holds the record, gave
 ``SIGNOFF PASS agave_rce: 29 passed``, with ``record`` 19 of 19 items
 within 2% of ``runs/signoff.csv``.
 
-The worst setup path runs from the core reset synchronizer's output to
-``u_regs/u_axi/s_axi_rdata[16]`` in clk_cfg; the worst hold path at FF
-runs between two rate-table entries' registers.
+The paths first listed in sign-off's reports are the worst of path group
+clk_cfg only: the core reset synchronizer's output to
+``u_regs/u_axi/s_axi_rdata[16]`` for setup (+337.1 ps at SS), and two
+rate-table entries' registers for hold at FF (+5.15 ps). An earlier version
+of this record named them as the block's worst paths. The block's worst
+paths are those of clk_core, given with the clean-checkout run in
+:doc:`2026-12-26-clean-checkout`.
 
 The project's own checks
 ------------------------

@@ -62,3 +62,12 @@ without fill.
      - 0
      - 0 (router), drc passed
      - 8,919
+   * - :doc:`2026-12-26-clean-checkout`
+     - ``0230636``
+     - ``make signoff`` from a clean checkout, stopped in the ECO's route
+     - +0.046 (flow, before the ECO)
+     - 0
+     - -0.004 (FF, flow, before the ECO)
+     - 0
+     - 0 (router, before the ECO); drc not run
+     - as :doc:`2026-12-26-frozen-rtl` before the ECO
