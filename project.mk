@@ -10,9 +10,10 @@ include scripts/notes.mk
 ci:
 	NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
-# Everything from a clean checkout to GDS and the timing ECO, then sign-off
-# and the project's own checks
+# Everything from a clean checkout to GDS, the timing ECO and the hand-off
+# views, then sign-off and the project's own checks
 signoff: eco
+	$(MAKE) --no-print-directory handoff-only
 	$(MAKE) --no-print-directory signoff-only
 
 signoff-only:

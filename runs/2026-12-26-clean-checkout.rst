@@ -137,6 +137,9 @@ both D pins (two flops in one column). With the windows shifted by five
 GCells (edges at 45.030 and 96.900 um), each bar reaches 2 or 10 nm across
 an edge, with the pin's preferred access point on the other side.
 
+In the kit's LEF, the D, SE and SI pins of ``SDFHx1`` each carry such an M2
+bar, and every scan flop of the block is an ``SDFHx1``.
+
 The cause read from this is that the router, when it rips up
 and routes a net again inside a window, takes every pin whose shapes touch
 the window and stops if none of that pin's access points lies inside. In a
@@ -180,7 +183,16 @@ gave 30 of 30 and 20 of 20 mutants caught.
 
 The hand-off views were written from the signed-off layout by
 ``make handoff-only`` and checked by ``make check-handoff`` (see the
-integration notes). @REBUILT@
+integration notes). ``make handoff-only`` took 9.1 minutes at 8 threads and
+wrote the same files, byte for byte, as a run at 2 threads. All four checks
+passed: the abstract agrees with the GDS, the netlists, the pin plan and the
+24 feed points; both constraint files stand alone; each timing model agrees
+with the block's own timing to within 1 ps at all of its 1,176 figures (204
+in mode shift); and no view names ``fakeram_256x128``. The model check
+compares figures that the generator took from the same timing, so it shows
+that the models are written and read correctly, not that they were derived
+independently. ``signoff run --only rebuilt`` then compared the committed
+abstract and models in ``views/`` with these: 5 of 5 items passed.
 
 Worst paths
 -----------
@@ -339,3 +351,7 @@ Not run or left open
   ``scripts/notes.mk`` before that file was included in the Makefile.
 - No figure was taken at TT for the worst paths. The recovery estimates
   were not tried.
+- The hand-off views were checked against the block alone. No SoC-level
+  timing read them, and the limits of the models (latest clock-to-output
+  only, the shift model's untimed chains) stand as the integration notes
+  give them.

@@ -57,3 +57,12 @@ reason = "the slot field of response entry 3 is always slot 0, the station's mos
 what = "unread_input"
 names = ["qry_data[8]", "qry_data[9]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "test_mode"]
 reason = "retry counts use a quarter of the budget, so its two low bits drop out; AXI addresses are word aligned; test_mode is held by the tester and the block needs only scan_en"
+
+# Hand-off views committed for the SoC, written by make handoff-only
+[[rebuilt]]
+committed = "views/agave_rce.lef"
+built = "build/handoff/agave_rce.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
