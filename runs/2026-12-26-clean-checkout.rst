@@ -175,6 +175,15 @@ the locked limits that now hold the outline goal,
 passed``, with ``die_area_um2=31128`` against 31,000 to 31,200 um2 and the
 bench figures unchanged (intervals 4, 4 and 4, latencies 6 and 7).
 
+A full ``signoff run signoff/agave_rce.toml`` on commit ``d1a1b3d`` (the new
+limits, the bench with one-valid-slot stations, the committed views under
+``[[rebuilt]]``) on the same layout took 15.8 minutes and gave
+``SIGNOFF PASS agave_rce: 30 passed``, with ``record`` 19 of 19 items within
+2% of ``runs/signoff.csv`` and ``rebuilt`` 5 of 5. Its figures equal the
+recorded ones: setup +44.873 ps, hold +4.169 ps, 66.229 mW, 8,918.7 um2 of
+cells. This run was made in the working checkout on the layout built in the
+earlier session, not from a clean checkout.
+
 The bench change (four stations with one valid slot in ``test=queries``)
 was run with ``signoff run --only design,bench,coverage``: 15 of 15 bench
 items, lines 820 of 820 and branches 280 of 280, so
@@ -193,6 +202,10 @@ compares figures that the generator took from the same timing, so it shows
 that the models are written and read correctly, not that they were derived
 independently. ``signoff run --only rebuilt`` then compared the committed
 abstract and models in ``views/`` with these: 5 of 5 items passed.
+``make check-handoff-selftest`` showed each of the four checks failing on
+its bad input (a wider outline and a pin off its layer, sourced and
+narrowed constraints, a model of the wrong corner and one without an arc,
+an abstract naming the withdrawn shape).
 
 Worst paths
 -----------

@@ -71,3 +71,13 @@ without fill.
      - 0
      - 0 (router, before the ECO); drc not run
      - as :doc:`2026-12-26-frozen-rtl` before the ECO
+   * - :doc:`2026-12-26-clean-checkout`, full sign-off of the frozen RTL's
+       ECO layout under the new limits
+     - ``d1a1b3d``
+     - full sign-off, PASS (30 checks)
+     - +0.045
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0 (router), drc passed
+     - 8,919

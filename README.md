@@ -44,13 +44,15 @@ the timing ECO, which gave `SIGNOFF PASS`, recorded in
 ## Status
 
 The block is signed off: `signoff run signoff/agave_rce.toml` gave
-`SIGNOFF PASS` (28 checks passed, none open) on the layout of the frozen RTL
-after its timing ECO, and the project's own checks (clock tree, SLVT share,
-no 256x128, scan shift, four-state reset) passed on the same layout. Nothing
-stands in `signoff/pending`. The figures are recorded in `runs/signoff.csv`.
-On that layout the locked outline goal is met (`die_area_um2` 31,128 um2,
-`signoff run --only placement,bench,goals`), and the bench now reaches every
-branch (280 of 280).
+`SIGNOFF PASS` on the layout of the frozen RTL after its timing ECO, first
+with 28 checks ([runs/2026-12-26-frozen-rtl.rst](runs/2026-12-26-frozen-rtl.rst))
+and again on commit `d1a1b3d` with 30, under the limits that now hold the
+outline goal (`die_area_um2` 31,128 um2), with the committed hand-off views
+compared (`rebuilt`) and the bench reaching every branch (280 of 280)
+([runs/2026-12-26-clean-checkout.rst](runs/2026-12-26-clean-checkout.rst)).
+The project's own checks (clock tree, SLVT share, no 256x128, scan shift,
+four-state reset) passed on the same layout. Nothing stands in
+`signoff/pending`. The figures are recorded in `runs/signoff.csv`.
 
 `make signoff` from a clean checkout has not yet signed off. A run from a
 fresh clone of `0230636` rebuilt the layout before the ECO byte for byte,
