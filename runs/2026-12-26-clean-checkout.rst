@@ -182,7 +182,11 @@ limits, the bench with one-valid-slot stations, the committed views under
 2% of ``runs/signoff.csv`` and ``rebuilt`` 5 of 5. Its figures equal the
 recorded ones: setup +44.873 ps, hold +4.169 ps, 66.229 mW, 8,918.7 um2 of
 cells. This run was made in the working checkout on the layout built in the
-earlier session, not from a clean checkout.
+earlier session, not from a clean checkout. ``make own-checks`` on commit
+``eceb28c`` then passed on the same layout in 9.3 minutes: four-state reset,
+clock tree (insertion at most 284.9 ps, skew 65.2 ps), SLVT 20.80%, no
+256x128, scan shift through 8 chains in 1,511 cycles, and the feed points
+equal to those built from the floorplan.
 
 The bench change (four stations with one valid slot in ``test=queries``)
 was run with ``signoff run --only design,bench,coverage``: 15 of 15 bench
