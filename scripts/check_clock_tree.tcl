@@ -17,42 +17,7 @@ proc fail {message} {
     exit 1
 }
 
-# Liberty files of one corner
-# The clock gate's falling arc is conditional on (ENA) + (!ENA * SE). With
-# scan_en held at 1 that condition is constant, so OpenSTA drops the gate's
-# unconditional arc and the gated leaves see no rising edge. The condition is
-# removed in a copy of each sequential library to avoid that.
-proc corner_libraries {platform out corner} {
-    set libraries {}
-    foreach flavour {LVT RVT SLVT} {
-        foreach {part release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            set library $platform/lib/NLDM/asap7sc7p5t_${part}_${flavour}_${corner}_nldm_$release.lib.gz
-            if {![file exists $library]} {
-                fail "$library not found"
-            }
-            lappend libraries $library
-        }
-        set source $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-        if {![file exists $source]} {
-            fail "$source not found"
-        }
-        set channel [open $source]
-        set text [read $channel]
-        close $channel
-        set pattern {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
-        if {[regsub -all $pattern $text {\1} text] == 0} {
-            fail "no conditional clock gate arc found in $source"
-        }
-        file mkdir $out/liberty
-        set copy $out/liberty/[file tail $source]
-        set channel [open $copy w]
-        puts -nonewline $channel $text
-        close $channel
-        lappend libraries $copy
-    }
-    lappend libraries $platform/lib/NLDM/fakeram_256x64.lib
-    return $libraries
-}
+source scripts/timing_setup.tcl
 
 # One corner and mode, in a session of its own
 if {[info exists ::env(CLOCK_TREE_CORNER)]} {

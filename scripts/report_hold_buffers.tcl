@@ -28,16 +28,8 @@ foreach path [list $database $parasitics] {
 }
 file mkdir $out
 
-# Take the hold margin from the flow settings
-set margin ""
-set channel [open flow/config.mk]
-foreach line [split [read $channel] \n] {
-    regexp {^\s*export\s+HOLD_SLACK_MARGIN\s*=\s*(\S+)} $line -> margin
-}
-close $channel
-if {![string is double -strict $margin]} {
-    fail "no HOLD_SLACK_MARGIN in flow/config.mk"
-}
+source scripts/timing_setup.tcl
+set margin [flow_hold_margin]
 
 # Name the hold buffers of each stage
 # The resizer names every hold buffer hold<N>, numbered on from the stages
@@ -87,28 +79,10 @@ foreach {stage path} $stages {
 # gate condition is removed from the sequential libraries as sign-off does.
 suppress_message STA 1212
 define_corners SS FF
-file mkdir $out/liberty
 foreach corner {SS FF} {
-    foreach flavour {LVT RVT SLVT} {
-        foreach {part release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${part}_${flavour}_${corner}_nldm_$release.lib.gz
-        }
-        set source $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-        set channel [open $source]
-        set text [read $channel]
-        close $channel
-        set pattern {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
-        if {[regsub -all $pattern $text {\1} text] == 0} {
-            fail "no conditional clock gate arc found in $source"
-        }
-        set copy $out/liberty/[file tail $source]
-        set channel [open $copy.[pid] w]
-        puts -nonewline $channel $text
-        close $channel
-        file rename -force $copy.[pid] $copy
-        read_liberty -corner $corner $copy
+    foreach library [corner_libraries $platform $out $corner] {
+        read_liberty -corner $corner $library
     }
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
 }
 note "reading $database"
 read_db $database

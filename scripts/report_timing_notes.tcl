@@ -46,55 +46,18 @@ if {$compare ne "" && ![file exists $compare]} {
 }
 file mkdir $out
 
-# Take the hold margin from the flow settings
-set margin ""
-set channel [open flow/config.mk]
-foreach line [split [read $channel] \n] {
-    regexp {^\s*export\s+HOLD_SLACK_MARGIN\s*=\s*(\S+)} $line -> margin
-}
-close $channel
-if {![string is double -strict $margin]} {
-    fail "no HOLD_SLACK_MARGIN in flow/config.mk"
-}
+source scripts/timing_setup.tcl
+set margin [flow_hold_margin]
 note "$label: mode $mode at $corner as $view times it, hold margin of the flow $margin ps"
 
 # Read the libraries of one corner
-# The clock gate's falling arc is conditional on (ENA) + (!ENA * SE). With
-# scan_en held at 1 that condition is constant and the gated clocks lose their
-# rising edge, so sign-off removes the condition, and so does this script in
-# a copy of each sequential library. Sessions run side by side, so each copy
-# is written under a name of its own first. The flow reads the kit as it is.
+# Sign-off's view reads the sequential libraries without the clock gate's
+# condition, as sign-off does. The flow reads the kit as it is.
 proc read_libraries {platform out corner edited scene} {
     set scene_option [expr {$scene eq "" ? {} : [list -corner $scene]}]
-    foreach flavour {LVT RVT SLVT} {
-        foreach {part release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-            set library $platform/lib/NLDM/asap7sc7p5t_${part}_${flavour}_${corner}_nldm_$release.lib
-            if {$part ne "SEQ"} {
-                append library .gz
-            }
-            if {![file exists $library]} {
-                fail "$library not found"
-            }
-            if {$part eq "SEQ" && $edited} {
-                set channel [open $library]
-                set text [read $channel]
-                close $channel
-                set pattern {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
-                if {[regsub -all $pattern $text {\1} text] == 0} {
-                    fail "no conditional clock gate arc found in $library"
-                }
-                file mkdir $out/liberty
-                set copy $out/liberty/[file tail $library]
-                set channel [open $copy.[pid] w]
-                puts -nonewline $channel $text
-                close $channel
-                file rename -force $copy.[pid] $copy
-                set library $copy
-            }
-            read_liberty {*}$scene_option $library
-        }
+    foreach library [corner_libraries $platform $out $corner $edited] {
+        read_liberty {*}$scene_option $library
     }
-    read_liberty {*}$scene_option $platform/lib/NLDM/fakeram_256x64.lib
 }
 suppress_message STA 1212
 if {$view eq "signoff"} {
