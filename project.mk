@@ -4,7 +4,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/notes.mk
 
-.PHONY: ci signoff signoff-only own-checks
+.PHONY: ci signoff signoff-only own-checks release
 
 # Landing checks, as CI runs them
 ci:
@@ -20,6 +20,12 @@ signoff-only:
 	signoff run signoff/agave_rce.toml --out build/signoff/agave_rce; status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Release: everything that make signoff does, then sign-off's release bars (nothing may be
+# open) and the checks of the hand-off views, on the same build
+release: signoff
+	signoff run signoff/agave_rce.toml --release --out build/signoff/release
+	$(MAKE) --no-print-directory check-handoff
 
 # Checks that sign-off does not make
 own-checks:

@@ -109,6 +109,7 @@ withdrawn `fakeram_256x128` from its views.
 | `make feed-points` | sign-off's power sources from the floorplan's supply straps |
 | `make check-feed-points` | the committed feed points against the ones built again from the floorplan |
 | `make signoff` | the flow, the ECO and the hand-off views from a clean checkout, `signoff run`, and the project's own checks |
+| `make release` | everything of `make signoff`, then `signoff run --release` (nothing may be open) and `make check-handoff` on the same build |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC for the SoC in `build/handoff`, then their checks |
 | `make handoff-only`, `make check-handoff` | the views from the ECO's results as they stand, and their checks alone |
 | `make notes` | worst paths, hold buffer census and clock tree pictures of the final layout |
