@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: platform synth floorplan place place-report cts route final final-timing eco feed-points check-feed-points check-feed-points-selftest handoff power-grid ci-place check-floorplan check-floorplan-rejects clean-flow
+.PHONY: platform synth floorplan place place-report cts route final final-timing eco eco-held-trial feed-points check-feed-points check-feed-points-selftest handoff power-grid ci-place check-floorplan check-floorplan-rejects clean-flow
 
 # Platform without the withdrawn SRAM shape
 platform: $(PLATFORM_COPY).stamp
@@ -61,10 +61,34 @@ final-timing: final
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/eco_repair.tcl
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_SOURCE=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Trial of the ECO route with held wiring; make eco does not use it
+# The ECO's repair on the routed block, then up to three scratch sessions
+# that route only the cleared nets with every other net held as fixed
+# special wiring. After each round that leaves violations on cleared nets,
+# the held nets named in them are released. The splice of a clean route into
+# the patched block is not written.
+ECO_HELD = $(WORK)/eco_held
+ECO_HELD_RUN = $(ORFS) FLOW_VARIANT=eco_held run ECO_PATCH_DIR=$(ECO_HELD)
+
+eco-held-trial: final
+	mkdir -p $(ECO_HELD)
+	$(ECO_HELD_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_held/patch.tcl RUN_LOG_NAME_STEM=eco_held_patch \
+		ECO_SOURCE=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
+	for round in 0 1 2; do \
+		scripts/eco_held_patches.py $(ECO_HELD)/patched.def $(ECO_HELD)/changed_nets.txt \
+			$(ECO_HELD)/held_patches.tcl || exit 1; \
+		if $(ECO_HELD_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_held/route.tcl RUN_LOG_NAME_STEM=eco_held_route_$$round; then \
+			echo "eco-held-trial: round $$round routed the cleared nets clean"; exit 0; \
+		fi; \
+		test -s $(ECO_HELD)/release_nets.txt || exit 1; \
+		$(ECO_HELD_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_held/release.tcl RUN_LOG_NAME_STEM=eco_held_release_$$round || exit 1; \
+	done; \
+	echo "eco-held-trial: violations left after three rounds"; exit 1
 
 # Static IR drop of the block after the ECO, at the feed points of the SoC's bumps
 power-grid: eco
