@@ -8,12 +8,15 @@ connect, time and power it. Ports and registers are in :doc:`interface`.
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the layout after the timing ECO into
-``build/handoff`` and then checks them (``make check-handoff``). Each timing
-model and each mode's constraints are written in an OpenROAD session of
-their own, with one corner loaded. The abstract and the timing models are
-also committed in ``views/``, and sign-off compares them with the ones just
-built.
+Release 1.0 is commit ``6ba6a33``. Its views are the ones that
+``make release`` wrote from a clean checkout of that commit, after the
+layout signed off and passed ``signoff run --release`` (run record of
+release 1.0). ``make handoff`` writes every view from the layout after the
+timing ECO into ``build/handoff`` and then checks them
+(``make check-handoff``). Each timing model and each mode's constraints are
+written in an OpenROAD session of their own, with one corner loaded. The
+abstract and the timing models are also committed in ``views/``, and
+sign-off compares them with the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -77,9 +80,10 @@ The block's insertion delay from its clock port to its registers is at most
 carry the insertion in their clock-to-output, setup and hold figures, and the
 constraints' header gives each clock's mean arrival at the registers, which
 is what you balance against. On the signed-off layout (run record of the
-frozen RTL) the mean arrivals are 253.3 ps at SS, 202.6 ps at TT and 177.1 ps
-at FF for clk_core, and 257.1, 206.8 and 181.4 ps for clk_cfg, and the
-largest insertion is 284.9 ps at SS.
+frozen RTL, rebuilt unchanged by release 1.0) the mean arrivals are
+253.3 ps at SS, 202.6 ps at TT and 177.1 ps at FF for clk_core, and 257.1,
+206.8 and 181.4 ps for clk_cfg, and the largest insertion is 284.9 ps at
+SS.
 
 Resets
 ------
@@ -168,8 +172,9 @@ its own points.
 At these points, with the sustained workload's activity (66.2 mW in all,
 the SRAMs at the power that their views and the specification give), the
 block's static drop is 1.643% of the supply (11.5 mV), in the sign-off run
-recorded as the layout of the frozen RTL after its timing ECO. That leaves
-1.357% of the 3% budget for the SoC's grid down to the block's M9.
+recorded as the layout of the frozen RTL after its timing ECO and again in
+the sign-off of release 1.0. That leaves 1.357% of the 3% budget for the
+SoC's grid down to the block's M9.
 
 Routing layers
 --------------

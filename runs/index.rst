@@ -81,3 +81,23 @@ without fill.
      - 0
      - 0 (router), drc passed
      - 8,919
+   * - :doc:`2026-12-26-release-1.0`, ``make release`` from a clean
+       checkout
+     - ``6ba6a33``
+     - full sign-off, PASS (30 checks), ``--release`` PASS, own and
+       hand-off checks passed
+     - +0.045
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0 (router), drc passed
+     - 8,919
+   * - :doc:`2026-12-26-eco-held-wiring`, ECO route with held wiring
+     - ``209e7e4`` (runs 3 and 4)
+     - ECO route of the cleared nets only, not clean
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 12 to 34 violations (router) left
+     - not measured

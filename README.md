@@ -10,75 +10,93 @@ refresh lanes.
 
 <img src="runs/img/final_frozen.png" width="420" alt="agave_rce, routed layout of the frozen RTL">
 
-The picture shows the routed layout of the frozen RTL after its timing ECO
-(cells and macros, wiring hidden): statistics banks in the north and south
-rows, the station-table pair on the east edge, the clock ports at the
-southwest corner.
+The picture shows the routed layout of the frozen RTL after its timing ECO,
+which release 1.0 rebuilt unchanged (cells and macros, wiring hidden):
+statistics banks in the north and south rows, the station-table pair on the
+east edge, the clock ports at the southwest corner.
 
 ## Targets
 
-Layout figures come from the full sign-off of the frozen RTL's layout after
-the timing ECO, which gave `SIGNOFF PASS`, recorded in
-[runs/2026-12-26-frozen-rtl.rst](runs/2026-12-26-frozen-rtl.rst) and
+Release 1.0 is commit `6ba6a33`. Its layout figures come from one
+`make release` from a clean checkout of that commit, which gave
+`SIGNOFF PASS`, then passed `signoff run --release`, the project's own
+checks and the checks of the hand-off views
+([runs/2026-12-26-release-1.0.rst](runs/2026-12-26-release-1.0.rst)). That
+run rebuilt, file for file, the layout first signed off in
+[runs/2026-12-26-frozen-rtl.rst](runs/2026-12-26-frozen-rtl.rst), whose
+record holds the reports behind each figure; the figures are in
 `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Completion latency | at most 6 cycles | 6 | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), sign-off bench `test=workload` |
-| Query latency | at most 7 cycles | 7 | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), sign-off bench `test=workload` |
-| Completion and query interval | at most 4 cycles | 4, 4 | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), sign-off bench `test=workload` |
-| Refresh interval | at most 4 cycles | 4.0 | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), sign-off bench `test=workload` |
-| Setup slack, SS, 5% OCV, both modes | at least 0 | +44.9 ps | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) |
-| Hold slack, SS, TT and FF, both modes | at least 0 | +4.2 ps at FF | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) |
-| Clock insertion delay, every sink | at most 350 ps | 284.9 ps at SS | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), project script |
-| Clock skew, every sink | at most 80 ps | 65.2 ps at SS (clk_core) | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), project script |
-| SLVT share of cells | at most 35% | 20.80% | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), project script |
-| Die area (outline fixed at RTL freeze) | 31,000 to 31,200 um2 | 31,128 um2 (201.204 x 154.710 um) | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), `signoff run --only placement,bench,goals` |
-| Utilization | 52% at the floorplan | 52.0% at the floorplan, 54.3% routed | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) |
-| Static IR drop per rail | at most 3% | 1.643% (11.5 mV) at the feed points of the integration notes | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) |
-| Power, sustained workload | recorded | 66.2 mW, 48.0 mW of it in the SRAMs | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) |
-| No 256x128 macro | none in netlist or layout | none | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), project script |
-| Scan shift through every chain | passes | 8 chains, 1,511 cycles | [frozen RTL](runs/2026-12-26-frozen-rtl.rst), project script |
-| DRC, LVS | clean | pass | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) |
+| Completion latency | at most 6 cycles | 6 | [release 1.0](runs/2026-12-26-release-1.0.rst), sign-off bench `test=workload` |
+| Query latency | at most 7 cycles | 7 | [release 1.0](runs/2026-12-26-release-1.0.rst), sign-off bench `test=workload` |
+| Completion and query interval | at most 4 cycles | 4, 4 | [release 1.0](runs/2026-12-26-release-1.0.rst), sign-off bench `test=workload` |
+| Refresh interval | at most 4 cycles | 4.0 | [release 1.0](runs/2026-12-26-release-1.0.rst), sign-off bench `test=workload` |
+| Setup slack, SS, 5% OCV, both modes | at least 0 | +44.9 ps | [release 1.0](runs/2026-12-26-release-1.0.rst) |
+| Hold slack, SS, TT and FF, both modes | at least 0 | +4.2 ps at FF | [release 1.0](runs/2026-12-26-release-1.0.rst) |
+| Clock insertion delay, every sink | at most 350 ps | 284.9 ps at SS | [release 1.0](runs/2026-12-26-release-1.0.rst), project script |
+| Clock skew, every sink | at most 80 ps | 65.2 ps at SS (clk_core) | [release 1.0](runs/2026-12-26-release-1.0.rst), project script |
+| SLVT share of cells | at most 35% | 20.80% | [release 1.0](runs/2026-12-26-release-1.0.rst), project script |
+| Die area (outline fixed at RTL freeze) | 31,000 to 31,200 um2 | 31,128 um2 (201.204 x 154.710 um) | [release 1.0](runs/2026-12-26-release-1.0.rst), sign-off `goals` |
+| Utilization | 52% at the floorplan | 52.0% at the floorplan, 54.3% routed | [frozen RTL](runs/2026-12-26-frozen-rtl.rst) (floorplan), [release 1.0](runs/2026-12-26-release-1.0.rst) (routed) |
+| Static IR drop per rail | at most 3% | 1.643% (11.5 mV) at the feed points of the integration notes | [release 1.0](runs/2026-12-26-release-1.0.rst) |
+| Power, sustained workload | recorded | 66.2 mW, 48.0 mW of it in the SRAMs | [release 1.0](runs/2026-12-26-release-1.0.rst) |
+| No 256x128 macro | none in netlist or layout | none | [release 1.0](runs/2026-12-26-release-1.0.rst), project script |
+| Scan shift through every chain | passes | 8 chains, 1,511 cycles | [release 1.0](runs/2026-12-26-release-1.0.rst), project script |
+| DRC, LVS | clean | pass | [release 1.0](runs/2026-12-26-release-1.0.rst) |
 
 ## Status
 
-The block is signed off: `signoff run signoff/agave_rce.toml` gave
-`SIGNOFF PASS` on the layout of the frozen RTL after its timing ECO, first
-with 28 checks ([runs/2026-12-26-frozen-rtl.rst](runs/2026-12-26-frozen-rtl.rst))
-and again on commit `d1a1b3d` with 30, under the limits that now hold the
-outline goal (`die_area_um2` 31,128 um2), with the committed hand-off views
-compared (`rebuilt`) and the bench reaching every branch (280 of 280)
-([runs/2026-12-26-clean-checkout.rst](runs/2026-12-26-clean-checkout.rst)).
-The project's own checks (clock tree, SLVT share, no 256x128, scan shift,
-four-state reset) passed on the same layout. Nothing stands in
-`signoff/pending`. The figures are recorded in `runs/signoff.csv`.
+Release 1.0 is signed off. From a fresh clone of commit `6ba6a33`, with
+`build/` linked to an empty folder, `make release NUM_CORES=12` built the
+layout, the timing ECO and the hand-off views from committed files alone,
+and gave `SIGNOFF PASS agave_rce: 30 passed` with `record`, `rebuilt` and
+the outline goal passing; `signoff run --release` then passed with nothing
+open, and the project's own checks (four-state reset, clock tree, SLVT
+share, no 256x128, scan shift, feed points) and the checks of the hand-off
+views passed
+([runs/2026-12-26-release-1.0.rst](runs/2026-12-26-release-1.0.rst)).
+Nothing stands in `signoff/pending`. Only `SIGNOFF PASS` from `signoff`
+counts as signed off.
 
-`make signoff` from a clean checkout has not yet signed off. A run from a
-fresh clone of `0230636` rebuilt the layout before the ECO byte for byte,
-and was stopped in the ECO's route after three rounds
-([runs/2026-12-26-clean-checkout.rst](runs/2026-12-26-clean-checkout.rst)).
-Only `SIGNOFF PASS` from `signoff` counts as signed off.
+Commits after `6ba6a33` change no step of the release's flow. They move
+the ECO's repair into `flow/eco_repair.tcl` with the same commands (it also
+notes each cell's nets, for the trial), add a trial of the ECO route
+(`make eco-held-trial`, which `make eco` does not use), and add records and
+documents. The trial's first session, which sources the moved repair,
+printed the same slack and miss counts before the repair as the release
+run's ECO, and cleared the nets of the same 174 changed cells as the
+trial's run before the move.
 
-Open:
+The hand-off views of release 1.0 are those that `make handoff` writes into
+`build/handoff`: GDS, LEF abstract, Liberty timing models for mode func at
+SS, TT and FF and mode shift at SS, the netlist with and without supply
+pins, SPEF, and standalone SDC for both modes. The abstract and the models
+are committed in `views/`. `doc/integration.rst` describes each.
+
+Open or estimated:
 
 - The ECO's incremental detailed route stops with DRT-1231 (a pin without
-  access point). The cause is known: the router, when it rips up a routed
-  net inside a routing window, stops on a pin that enters the window by a
-  few nanometres with its access points outside, which the M2 pin bars of
-  `SDFHx1` do. Clearing the named nets and routing again met a new pin in
-  each of three rounds, so the stage still reroutes every signal net
-  (71 minutes), which moves the clock wiring and costs about 2 ps of the
-  6 ps hold margin. Routing only the changed nets with every other net held
-  as fixed wiring was not tried.
-- Release 1.0 needs a clean-checkout `make signoff` that passes, then
-  `signoff run --release`. The hand-off views are written and checked from
-  the signed-off layout (`make handoff`), and the abstract and timing models
-  are committed in `views/`, but no set has been released.
+  access point), so `make eco` reroutes every signal net (77 minutes in the
+  release run), which moves the clock wiring and costs about 2 ps of the
+  6 ps hold margin. The cause is known: when the router rips up a routed
+  net inside a routing window, it stops on a pin that enters the window by
+  a few nanometres with its access points outside, which the M2 pin bars of
+  `SDFHx1` do. Three attempts did not cure it: padding and neighbour
+  clearing, clearing the named nets and routing again
+  ([runs/2026-12-26-clean-checkout.rst](runs/2026-12-26-clean-checkout.rst)),
+  and routing only the cleared nets with every other net held as fixed
+  wiring, which avoids the stop but left violations between cleared and
+  held nets at unchanged pins
+  ([runs/2026-12-26-eco-held-wiring.rst](runs/2026-12-26-eco-held-wiring.rst)).
 - The timing models give each output the latest clock-to-output only, the
   shift model leaves the registers behind clock gates untimed, and the GDS
   carries no SRAM layout, since the kit gives `fakeram_256x64` as LEF and
   Liberty only. The integration notes say how the SoC covers each.
+- The model check compares figures that its generator took from the same
+  timing, so it shows that the models are written and read correctly, not
+  that they were derived independently.
 - The SRAM figures (power, hold at the write-data inputs, their share of the
   IR drop) rest on a model with a typical view only and are estimates.
 
@@ -106,6 +124,7 @@ withdrawn `fakeram_256x128` from its views.
 | `make place` | synthesis, scan, floorplan, power grid and placement |
 | `make final` | the flow to GDS |
 | `make eco` | the scripted timing ECO on the routed block, to GDS |
+| `make eco-held-trial` | the trial of the ECO route with every untouched net held as fixed wiring; not used by `make eco` |
 | `make feed-points` | sign-off's power sources from the floorplan's supply straps |
 | `make check-feed-points` | the committed feed points against the ones built again from the floorplan |
 | `make signoff` | the flow, the ECO and the hand-off views from a clean checkout, `signoff run`, and the project's own checks |
