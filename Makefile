@@ -70,8 +70,9 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/eco_repair.
 # The ECO's repair on the routed block, then up to three scratch sessions
 # that route only the cleared nets with every other net held as fixed
 # special wiring. After each round that leaves violations on cleared nets,
-# the held nets named in them are released. The splice of a clean route into
-# the patched block is not written.
+# the held nets named in them are released. A clean round's wiring is
+# spliced into the patched block, which then gets the stock final report
+# and GDS as the flow variant eco_held.
 ECO_HELD = $(WORK)/eco_held
 ECO_HELD_RUN = $(ORFS) FLOW_VARIANT=eco_held run ECO_PATCH_DIR=$(ECO_HELD)
 
@@ -80,7 +81,7 @@ eco-held-trial: final
 	$(ECO_HELD_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_held/patch.tcl RUN_LOG_NAME_STEM=eco_held_patch \
 		ECO_SOURCE=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
 	for round in 0 1 2; do \
-		scripts/eco_held_patches.py $(ECO_HELD)/patched.def $(ECO_HELD)/changed_nets.txt \
+		scripts/eco_held_def.py patches $(ECO_HELD)/patched.def $(ECO_HELD)/changed_nets.txt \
 			$(ECO_HELD)/held_patches.tcl || exit 1; \
 		if $(ECO_HELD_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_held/route.tcl RUN_LOG_NAME_STEM=eco_held_route_$$round; then \
 			echo "eco-held-trial: round $$round routed the cleared nets clean"; exit 0; \
@@ -89,6 +90,9 @@ eco-held-trial: final
 		$(ECO_HELD_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_held/release.tcl RUN_LOG_NAME_STEM=eco_held_release_$$round || exit 1; \
 	done; \
 	echo "eco-held-trial: violations left after three rounds"; exit 1
+	scripts/eco_held_def.py routes $(ECO_HELD)/scratch.def $(ECO_HELD)/changed_nets.txt $(ECO_HELD)/routed_nets.tcl
+	$(ECO_HELD_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_held/splice.tcl RUN_LOG_NAME_STEM=eco_held_splice
+	$(ORFS) FLOW_VARIANT=eco_held do-6_report do-gds
 
 # Static IR drop of the block after the ECO, at the feed points of the SoC's bumps
 power-grid: eco

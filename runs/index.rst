@@ -93,11 +93,12 @@ without fill.
      - 0 (router), drc passed
      - 8,919
    * - :doc:`2026-12-26-eco-held-wiring`, ECO route with held wiring
-     - ``209e7e4`` (runs 3 and 4)
-     - ECO route of the cleared nets only, not clean
-     - not measured
-     - not measured
-     - not measured
+     - ``209e7e4`` (runs 3 and 4), sign-off on ``16572bc``
+     - ECO route of the cleared nets only, spliced; sign-off of the layout
+       checks, FAIL (drc, routing, electrical)
+     - +0.037
      - 0
-     - 12 to 34 violations (router) left
-     - not measured
+     - +0.004 (FF)
+     - 0
+     - 0 (router), drc failed: 334 corner spacing markers
+     - 8,919

@@ -4,7 +4,7 @@
 # special with its wiring as fixed special shapes, and only the cleared
 # ("touched") nets are routed, so that the router rips up no other net. The
 # wire path iterator gives segments and vias but not the RECT patches, which
-# come from the DEF (held_patches.tcl, written by scripts/eco_held_patches.py). A
+# come from the DEF (held_patches.tcl, written by scripts/eco_held_def.py). A
 # violation on a touched net stops the session and names the held nets in it
 # (release_nets.txt) for release.tcl. This is a trial: make eco does not use it.
 set out $::env(ECO_PATCH_DIR)

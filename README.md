@@ -87,8 +87,11 @@ Open or estimated:
   clearing, clearing the named nets and routing again
   ([runs/2026-12-26-clean-checkout.rst](runs/2026-12-26-clean-checkout.rst)),
   and routing only the cleared nets with every other net held as fixed
-  wiring, which avoids the stop but left violations between cleared and
-  held nets at unchanged pins
+  wiring (`make eco-held-trial`). The last avoids the stop and routed 2,307
+  nets clean by the router's count in its second round (23.5 minutes), but
+  sign-off of the spliced layout failed: 334 corner-to-corner spacing
+  markers on M2 and M3 between cleared and held wiring, which the router
+  did not report, and one net's slew at 0.358 ns against 0.32 ns
   ([runs/2026-12-26-eco-held-wiring.rst](runs/2026-12-26-eco-held-wiring.rst)).
 - The timing models give each output the latest clock-to-output only, the
   shift model leaves the registers behind clock gates untimed, and the GDS
