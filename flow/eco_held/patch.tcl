@@ -28,9 +28,11 @@ check_placement -verbose
 # Nets whose pins changed or moved: those of added, resized or moved cells,
 # and those that a removed cell was on
 set touched {}
+set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend changed_insts $inst
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -67,11 +69,8 @@ set margin_dbu [expr {round(0.06 * $dbu)}]
 set bucket [expr {$dbu}]
 set boxes {}
 set areas {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        lappend areas [$inst getBBox]
-    }
+foreach inst $changed_insts {
+    lappend areas [$inst getBBox]
 }
 # and the pins of the touched nets on unchanged cells
 dict for {name net} $touched {
