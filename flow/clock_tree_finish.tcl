@@ -105,10 +105,51 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Size the leaf buffers to their load
+# The tree builder puts its characterization buffer, the largest of the
+# list, at every level, so a leaf buffer drives about seven flops with a
+# sixteen-times cell. Each buffer that drives no other tree buffer takes the
+# smallest size of the list whose slew at its loads stays within the target
+# at the slow corner. Buffers that drive tree buffers keep their size.
+set sizes $::env(CTS_BUF_LIST)
+set slew_target $::env(CLOCK_LEAF_SLEW_PS)
+set resized {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [lsearch -exact $sizes [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set trunk 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set trunk 1
+        }
+    }
+    if {$trunk} {
+        continue
+    }
+    set pins [get_pins -of_objects [get_nets [$output getName]]]
+    set loads [lmap pin $pins {expr {[get_property $pin direction] eq "input" ? $pin : [continue]}}]
+    set driver [get_cells -of_objects [lmap pin $pins {expr {[get_property $pin direction] eq "output" ? $pin : [continue]}}]]
+    set original [[$inst getMaster] getName]
+    foreach size $sizes {
+        replace_cell $driver $size
+        set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+        if {$worst <= $slew_target} {
+            break
+        }
+    }
+    dict incr resized "$original to [[$inst getMaster] getName]"
+}
+dict for {change count} $resized {
+    puts "clock_tree_finish: $count leaf buffers $change"
+}
+estimate_parasitics -placement
+
 # Delay the early leaves of each clock
 # The tree builder balances gated branches against free ones only coarsely,
 # so a leaf whose registers arrive more than the window ahead of the clock's
-# latest register gets buffers of the tree's kind in front of its driver.
+# latest register gets the smallest tree buffer in front of its driver.
 # The SRAMs, which are clocked early on purpose, are left out.
 proc leaf_arrivals {clock} {
     set arrivals {}
@@ -160,8 +201,9 @@ foreach clock {clk_core clk_cfg} {
 
 # Delay the earlier clock's root to the later clock's mean arrival
 # The two clocks share one source, so every path between them sees the
-# difference of their insertion delays as skew. Buffers of the tree's own
-# kind go next to the clock port, so the difference tracks across corners.
+# difference of their insertion delays as skew. The smallest tree buffer,
+# the size of most leaf buffers after sizing, goes next to the clock port, so
+# the difference tracks across corners.
 set core_arrival [mean_clock_arrival clk_core slow]
 set cfg_arrival [mean_clock_arrival clk_cfg slow]
 puts [format "clock_tree_finish: mean arrival at slow, clk_core %.1f ps, clk_cfg %.1f ps" $core_arrival $cfg_arrival]
@@ -185,14 +227,30 @@ while {$gap > $step / 2 && $added < 40} {
 }
 puts [format "clock_tree_finish: %s delayed by %d buffers, mean arrivals now %.1f ps apart at slow" $early $added $gap]
 
+# Order the scan chains by clock leaf
+# The chains were stitched by location before the tree existed, so a chain
+# changed leaf at most of its flops, and every such step is a hold path
+# between two leaves that repair pads with buffers.
+source $::env(FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Repair slew, load and fanout on the data nets
 # The clock gates copied before the tree joined their test enable's nets
 # after placement had repaired those nets, which left the gates' SE pins
 # over the slew limit in the first full pass.
 repair_design_helper
 
-# Repair setup and hold at both corners
-repair_timing_helper
+# Repair setup, then hold, at both corners
+# Delay cells named in HOLD_DELAY_CELLS are allowed for the hold repair
+# alone. The platform bars them everywhere for their pin access.
+repair_timing_helper -setup
+if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
+repair_timing_helper -hold
+if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+}
 
 # Legalize the new and resized cells
 detailed_placement

@@ -62,12 +62,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # Clock tree
-# The hooks split wide clock gates before the tree and trim the tree after
-# it. Hold is repaired with a margin from here on, because timing at the SoC
-# level reads a few picoseconds worse than the block alone.
+# The hooks split wide clock gates before the tree, and after it size the
+# leaf buffers to their load, trim early leaves, balance the two clocks and
+# order the scan chains by leaf. The tree builder takes the largest buffer
+# of the list for the trunk and hangs no dummy loads. Hold is repaired with
+# a margin from here on, because timing at the SoC level reads a few
+# picoseconds worse than the block alone.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_finish.tcl
-export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx16f_ASAP7_75t_SL \
+	-dont_use_dummy_load
+export CLOCK_LEAF_SLEW_PS = 45
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_SINKS = 48
 export CLOCK_GATE_SPAN_UM = 40
@@ -75,6 +81,12 @@ export CLOCK_PORT_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_LEAF_WINDOW_PS = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 6
+
+# Delay cells for the tree's hold repair
+# The platform bars every *xp* cell for its pin access. The repair after
+# the tree may use these, because one of them replaces a string of BUFx2.
+# The routed trial that allowed them is in the run records.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Timing ECO on the routed block
 # Slew and load are repaired on the extracted wiring with a margin, since
@@ -105,5 +117,5 @@ $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/supplies.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(FLOW_DIR)/supplies.tcl
-$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/clock_tree_setup.tcl $(FLOW_DIR)/clock_tree_finish.tcl $(FLOW_SDC)
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/clock_tree_setup.tcl $(FLOW_DIR)/clock_tree_finish.tcl $(FLOW_DIR)/scan_restitch.tcl $(FLOW_SDC)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base/6_report.log: $(FLOW_DIR)/final_setup.tcl $(FLOW_DIR)/final_finish.tcl

@@ -2,6 +2,7 @@
 
 set max_insertion_ps 350.0
 set max_skew_ps 80.0
+set max_gap_ps 10.0
 set corners {SS TT FF}
 set modes {func shift}
 set clocks {clk_core clk_cfg}
@@ -48,7 +49,7 @@ if {[info exists ::env(CLOCK_TREE_CORNER)]} {
     foreach clock $clocks {
         set port [sta::get_port_pin [get_ports $clock]]
         dict set port_arrival $clock [list [get_property $port arrival_max_rise] [get_property $port arrival_min_rise]]
-        dict set figures $clock [list 0 -1e9 "" 1e9 ""]
+        dict set figures $clock [list 0 -1e9 "" 1e9 "" 0.0 0]
     }
     set sinks [all_registers -clock_pins]
     set unclocked 0
@@ -59,11 +60,10 @@ if {[info exists ::env(CLOCK_TREE_CORNER)]} {
             incr unclocked
             continue
         }
-        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            incr macros
-        }
+        set macro [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]
+        incr macros $macro
         set clock [get_name [lindex $domains 0]]
-        lassign [dict get $figures $clock] count latest latest_pin earliest earliest_pin
+        lassign [dict get $figures $clock] count latest latest_pin earliest earliest_pin sum registers
         lassign [dict get $port_arrival $clock] port_late port_early
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
@@ -74,6 +74,11 @@ if {[info exists ::env(CLOCK_TREE_CORNER)]} {
         set late [expr {$late - $port_late}]
         set early [expr {$early - $port_early}]
         incr count
+        # Leave the SRAMs, which are clocked early on purpose, out of the mean
+        if {!$macro} {
+            set sum [expr {$sum + $late}]
+            incr registers
+        }
         if {$late > $latest} {
             set latest $late
             set latest_pin [get_full_name $pin]
@@ -82,7 +87,7 @@ if {[info exists ::env(CLOCK_TREE_CORNER)]} {
             set earliest $early
             set earliest_pin [get_full_name $pin]
         }
-        dict set figures $clock [list $count $latest $latest_pin $earliest $earliest_pin]
+        dict set figures $clock [list $count $latest $latest_pin $earliest $earliest_pin $sum $registers]
     }
     set placed_macros 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -98,25 +103,34 @@ if {[info exists ::env(CLOCK_TREE_CORNER)]} {
         fail "$macros of $placed_macros SRAM clock pins are timed at $corner in mode $mode"
     }
     dict for {clock entry} $figures {
-        lassign $entry count latest latest_pin earliest earliest_pin
+        lassign $entry count latest latest_pin earliest earliest_pin sum registers
         if {$count == 0} {
             fail "$clock reaches no clock pin at $corner in mode $mode"
         }
-        puts [format "clock_tree: figure %s %s %s %d %.1f %.1f %s %s" $corner $mode $clock $count $latest $earliest $latest_pin $earliest_pin]
+        puts [format "clock_tree: figure %s %s %s %d %.1f %.1f %.1f %s %s" $corner $mode $clock $count $latest $earliest \
+            [expr {$sum / max(1, $registers)}] $latest_pin $earliest_pin]
     }
     exit 0
 }
 
 # Check the limits and database
+# The gap between the two clocks' mean arrivals is held to 10 ps at every
+# corner. The flow balances the two at the slow corner to within half a
+# balance buffer, so a wider gap elsewhere means that the trees track apart
+# across corners, and every path between the clocks is timed as synchronous.
 if {[info exists ::env(CLOCK_TREE_LIMITS_PS)]} {
-    lassign $::env(CLOCK_TREE_LIMITS_PS) insertion skew
-    if {!([string is double -strict $insertion] && [string is double -strict $skew])
-        || $insertion > $max_insertion_ps || $skew > $max_skew_ps} {
-        fail "CLOCK_TREE_LIMITS_PS must give two limits no looser than $max_insertion_ps and $max_skew_ps ps"
+    lassign $::env(CLOCK_TREE_LIMITS_PS) insertion skew gap
+    if {$gap eq ""} {
+        set gap $max_gap_ps
+    }
+    if {!([string is double -strict $insertion] && [string is double -strict $skew] && [string is double -strict $gap])
+        || $insertion > $max_insertion_ps || $skew > $max_skew_ps || $gap > $max_gap_ps} {
+        fail "CLOCK_TREE_LIMITS_PS must give limits no looser than $max_insertion_ps, $max_skew_ps and $max_gap_ps ps"
     }
     set max_insertion_ps $insertion
     set max_skew_ps $skew
-    puts "clock_tree: limits tightened to $max_insertion_ps ps insertion and $max_skew_ps ps skew"
+    set max_gap_ps $gap
+    puts "clock_tree: limits tightened to $max_insertion_ps ps insertion, $max_skew_ps ps skew and $max_gap_ps ps between the clocks"
 }
 if {![file exists $database]} {
     fail "$database not found"
@@ -270,9 +284,9 @@ foreach corner $corners {
         set channel [open $log]
         set found 0
         foreach line [split [read $channel] \n] {
-            if {[regexp {^clock_tree: figure (\S+) (\S+) (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$} $line -> \
-                    - - clock count latest earliest latest_pin earliest_pin]} {
-                lappend results [list $corner $mode $clock $count $latest $earliest $latest_pin $earliest_pin]
+            if {[regexp {^clock_tree: figure (\S+) (\S+) (\S+) (\d+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> \
+                    - - clock count latest earliest mean latest_pin earliest_pin]} {
+                lappend results [list $corner $mode $clock $count $latest $earliest $mean $latest_pin $earliest_pin]
                 incr found
             } elseif {[string match {clock_tree: *} $line]} {
                 puts $line
@@ -287,12 +301,14 @@ foreach corner $corners {
 unset ::env(CLOCK_TREE_CORNER)
 
 # Judge each corner, mode and clock
-puts [format "clock_tree: %-6s %-6s %-9s %6s %10s %10s %8s" corner mode clock sinks "latest ps" "earliest ps" "skew ps"]
+puts [format "clock_tree: %-6s %-6s %-9s %6s %10s %10s %8s %8s" corner mode clock sinks "latest ps" "earliest ps" "skew ps" "mean ps"]
 set failures 0
 set worst_insertion 0.0
 set worst_skew 0.0
+set worst_gap 0.0
 foreach result $results {
-    lassign $result corner mode clock count latest earliest latest_pin earliest_pin
+    lassign $result corner mode clock count latest earliest mean latest_pin earliest_pin
+    dict set means $corner $mode $clock $mean
     set skew [expr {$latest - $earliest}]
     set verdict ok
     if {$latest > $max_insertion_ps || $skew > $max_skew_ps} {
@@ -301,13 +317,28 @@ foreach result $results {
     }
     set worst_insertion [expr {max($worst_insertion, $latest)}]
     set worst_skew [expr {max($worst_skew, $skew)}]
-    puts [format "clock_tree: %-6s %-6s %-9s %6d %10.1f %10.1f %8.1f %s" $corner $mode $clock $count $latest $earliest $skew $verdict]
+    puts [format "clock_tree: %-6s %-6s %-9s %6d %10.1f %10.1f %8.1f %8.1f %s" $corner $mode $clock $count $latest $earliest $skew \
+        $mean $verdict]
     if {$verdict eq "over"} {
         puts "clock_tree:   latest at $latest_pin, earliest at $earliest_pin"
     }
 }
-set figures [format "worst insertion %.1f ps (limit %.0f), worst skew %.1f ps (limit %.0f), at %d corners in %d modes %s" \
-    $worst_insertion $max_insertion_ps $worst_skew $max_skew_ps [llength $corners] [llength $modes] $basis]
+
+# Judge the gap between the clocks' mean arrivals
+foreach corner $corners {
+    foreach mode $modes {
+        set gap [expr {abs([dict get $means $corner $mode clk_core] - [dict get $means $corner $mode clk_cfg])}]
+        set verdict ok
+        if {$gap > $max_gap_ps} {
+            set verdict over
+            incr failures
+        }
+        set worst_gap [expr {max($worst_gap, $gap)}]
+        puts [format "clock_tree: %-6s %-6s mean arrivals %.1f ps apart %s" $corner $mode $gap $verdict]
+    }
+}
+set figures [format "worst insertion %.1f ps (limit %.0f), worst skew %.1f ps (limit %.0f), clocks %.1f ps apart (limit %.0f), at %d corners in %d modes %s" \
+    $worst_insertion $max_insertion_ps $worst_skew $max_skew_ps $worst_gap $max_gap_ps [llength $corners] [llength $modes] $basis]
 if {$failures} {
     fail "$figures, $failures of [llength $results] over"
 }

@@ -17,7 +17,8 @@ checks-selftest: check-clock-tree-selftest check-vt-share-selftest check-no-256x
 check-clock-tree:
 	CHECK_THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD) scripts/check_clock_tree.tcl
 
-# A placed database has no tree, and the routed one must fail a tenth of the limits
+# A placed database has no tree, and the routed one must fail a tenth of the
+# limits and a gap limit of 1 ps
 check-clock-tree-selftest:
 	mkdir -p $(CHECK_OUT)/selftest
 	if CHECK_DB=$(CHECK_RESULTS)/3_3_place_gp.odb $(CHECK_OPENROAD) scripts/check_clock_tree.tcl \
@@ -30,7 +31,13 @@ check-clock-tree-selftest:
 		cat $(CHECK_OUT)/selftest/clock_tree_tight.log; echo "check-clock-tree-selftest: a tenth of the limits passed"; exit 1; \
 	fi
 	grep "FAIL worst insertion" $(CHECK_OUT)/selftest/clock_tree_tight.log
-	@echo "check-clock-tree-selftest: PASS, the check fails without a tree and at a tenth of the limits"
+	if CLOCK_TREE_LIMITS_PS="350 80 1" CHECK_THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD) scripts/check_clock_tree.tcl \
+		> $(CHECK_OUT)/selftest/clock_tree_gap.log 2>&1; then \
+		cat $(CHECK_OUT)/selftest/clock_tree_gap.log; echo "check-clock-tree-selftest: a 1 ps gap limit passed"; exit 1; \
+	fi
+	grep "mean arrivals .* apart over" $(CHECK_OUT)/selftest/clock_tree_gap.log
+	grep "FAIL worst insertion .* clocks .* apart (limit 1)" $(CHECK_OUT)/selftest/clock_tree_gap.log
+	@echo "check-clock-tree-selftest: PASS, the check fails without a tree, at a tenth of the limits and at a 1 ps gap limit"
 
 # SLVT share of the standard cells
 check-vt-share:

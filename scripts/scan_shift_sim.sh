@@ -4,6 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${1:-build/flow/results/asap7/agave_rce/eco/6_final.v}
+def=${SCAN_DEF:-build/flow/results/asap7/agave_rce/eco/6_final.def}
 out=${SCAN_SHIFT_DIR:-build/checks/scan_shift}
 platform=build/platform/asap7
 cells=$platform/verilog/stdcell
@@ -15,7 +16,7 @@ fail() {
 }
 
 # Check the inputs
-for file in "$netlist" "$platform/verilog/fakeram_256x64.v" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"; do
+for file in "$netlist" "$def" "$platform/verilog/fakeram_256x64.v" "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"; do
   [ -f "$file" ] || fail "$file not found"
 done
 for tool in openroad iverilog vvp perl; do
@@ -24,7 +25,7 @@ done
 
 # Trace the chains through SI and QN
 echo "scan_shift: tracing the chains of $netlist"
-if ! SCAN_NETLIST="$netlist" SCAN_PLATFORM="$platform" SCAN_CHAINS_OUT="$out/chains.vh" \
+if ! SCAN_NETLIST="$netlist" SCAN_DEF="$def" SCAN_PLATFORM="$platform" SCAN_CHAINS_OUT="$out/chains.vh" \
   openroad -exit -no_splash -threads 1 tests/scan_shift/trace_chains.tcl > "$out/trace.log" 2>&1; then
   grep "^scan_trace" "$out/trace.log" || tail -5 "$out/trace.log"
   fail "the chain trace failed, see $out/trace.log"

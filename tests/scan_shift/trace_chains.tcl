@@ -97,6 +97,57 @@ proc clock_port {iterm} {
     return loop
 }
 
+# Input port behind a data pin, through buffers
+proc port_fed {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB\d)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Read the placement of the chain ends
+# The netlist carries no placement, so the flops' origins come from the
+# layout's DEF when one is given. Names are compared without escapes,
+# which the netlist and the DEF place differently.
+set placed {}
+set die_width 0
+if {[info exists ::env(SCAN_DEF)] && $::env(SCAN_DEF) ne ""} {
+    puts "scan_trace: reading placement from $::env(SCAN_DEF)"
+    set channel [open $::env(SCAN_DEF)]
+    set section ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^DIEAREA \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)} $line -> x0 x1]} {
+            set die_width [expr {$x1 - $x0}]
+        } elseif {[regexp {^COMPONENTS } $line]} {
+            set section components
+        } elseif {[regexp {^END COMPONENTS} $line]} {
+            break
+        } elseif {$section eq "components" && [regexp {^\s*- (\S+) (SDF\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $line -> name - x y]} {
+            dict set placed [string map {\\ {}} $name] $x
+        }
+    }
+    close $channel
+    if {$die_width <= 0 || [dict size $placed] == 0} {
+        puts "scan_trace: FAIL no die area or no placed scan flop in $::env(SCAN_DEF)"
+        exit 1
+    }
+}
+
 # Count the scan flops
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -125,6 +176,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set last "scan_in\[$chain\]"
     set broken ""
     set domains {}
+    set flops {}
     while {1} {
         if {[drivers $net] != 1} {
             set broken "net [$net getName] after $last has [drivers $net] drivers"
@@ -154,6 +206,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             break
         }
         dict set on_chain $name $chain
+        lappend flops $object
         dict incr domains [clock_port [$object findITerm CLK]]
         incr length
         set net [[$object findITerm QN] getNet]
@@ -177,12 +230,62 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         continue
     }
 
+    # A port-fed flop, such as a synchronizer's first stage, must not end a chain
+    set source [port_fed [[lindex $flops end] findITerm D]]
+    if {$source ne ""} {
+        puts "scan_trace: FAIL chain $chain ends on [[lindex $flops end] getName], which $source feeds"
+        incr failures
+        continue
+    }
+
+    # Both ends of the chain must lie in the west quarter of its own span, towards the scan ports
+    if {[dict size $placed]} {
+        set xs {}
+        foreach flop $flops {
+            set name [string map {\\ {}} [$flop getName]]
+            if {![dict exists $placed $name]} {
+                puts "scan_trace: FAIL $name on chain $chain is not placed in the DEF"
+                incr failures
+                continue
+            }
+            lappend xs [dict get $placed $name]
+        }
+        if {[llength $xs] == [llength $flops]} {
+            set west [tcl::mathfunc::min {*}$xs]
+            set east [tcl::mathfunc::max {*}$xs]
+            set bound [expr {$west + ($east - $west) / 4.0}]
+            foreach x [list [lindex $xs 0] [lindex $xs end]] {
+                if {$x > $bound} {
+                    puts [format "scan_trace: FAIL chain %d has an end at x = %.1f um, east of the west quarter of its span (%.1f to %.1f um)" \
+                        $chain [expr {$x / 1000.0}] [expr {$west / 1000.0}] [expr {$east / 1000.0}]]
+                    incr failures
+                }
+            }
+        }
+    }
+
+    # Count the clock leaf changes along the chain
+    set changes 0
+    set previous ""
+    foreach flop $flops {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} {
+            incr changes
+        }
+        set previous $leaf
+    }
+    dict set leaf_changes $chain $changes
+
     # Every flop inverts through QN, and so does every inverter on the way
     set inversion [expr {($length + $inverters) % 2}]
     lappend lengths $chain $length
     lappend inversions $chain $inversion
-    puts [format "scan_trace: chain %d on %s has %d flops and %d inverters, so scan_out is %s" $chain $expected $length \
-        $inverters [expr {$inversion ? "inverted" : "not inverted"}]]
+    puts [format "scan_trace: chain %d on %s has %d flops and %d inverters, so scan_out is %s, and changes clock leaf %d times" \
+        $chain $expected $length $inverters [expr {$inversion ? "inverted" : "not inverted"}] $changes]
+}
+
+if {[info exists leaf_changes]} {
+    puts "scan_trace: [tcl::mathop::+ {*}[dict values $leaf_changes]] clock leaf changes along the chains"
 }
 
 # Every scan flop must sit on a chain
