@@ -57,13 +57,18 @@ final-timing: final
 	done
 
 # Timing ECO on the routed block, written as the flow variant eco
-# The final report and the GDS of the variant come from the stock steps.
+# The leakage swap follows on the ECO's routed database, which is kept
+# under its own name so that a rerun never swaps a swapped block. The final
+# report and the GDS of the variant come from the stock steps.
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/eco_repair.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/eco_repair.tcl flow/leakage_swap.tcl
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_SOURCE=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef
+	mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_eco.odb
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/leakage_swap.tcl RUN_LOG_NAME_STEM=leakage_swap \
+		LEAKAGE_SOURCE=$(ECO_RESULTS)/6_1_eco.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Trial of the ECO route with held wiring; make eco does not use it

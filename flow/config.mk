@@ -93,6 +93,12 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
 # sign-off's extraction reads slews a few percent above the flow's.
 export ECO_SLEW_MARGIN = 10
 
+# Leakage swap after the timing ECO
+# Setup slack at the slow corner stays at or above this margin, about one
+# loaded gate at SS, so that a later fix on the routed block has room
+# without a new swap.
+export LEAKAGE_SETUP_MARGIN_PS = 20
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
