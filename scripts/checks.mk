@@ -7,11 +7,12 @@ CHECK_OUT = build/checks
 CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 
 .PHONY: checks checks-selftest check-clock-tree check-clock-tree-selftest check-vt-share check-vt-share-selftest \
-	check-no-256x128 check-no-256x128-selftest scan-shift scan-shift-selftest
+	check-no-256x128 check-no-256x128-selftest scan-shift scan-shift-selftest check-hold-buffers check-hold-buffers-selftest
 
-checks: check-clock-tree check-vt-share check-no-256x128 scan-shift check-feed-points
+checks: check-clock-tree check-vt-share check-hold-buffers check-no-256x128 scan-shift check-feed-points
 
-checks-selftest: check-clock-tree-selftest check-vt-share-selftest check-no-256x128-selftest scan-shift-selftest check-feed-points-selftest
+checks-selftest: check-clock-tree-selftest check-vt-share-selftest check-hold-buffers-selftest check-no-256x128-selftest \
+	scan-shift-selftest check-feed-points-selftest
 
 # Insertion delay and skew at every corner and mode
 check-clock-tree:
@@ -54,6 +55,19 @@ check-vt-share-selftest:
 	fi
 	grep "FAIL SLVT" $(CHECK_OUT)/selftest/vt_share.log
 	@echo "check-vt-share-selftest: PASS, the check fails on an all-SLVT database"
+
+# Hold cells of every repair, against the release's limit
+check-hold-buffers:
+	$(CHECK_OPENROAD) scripts/check_hold_buffers.tcl
+
+# The same layout must fail a limit of ten
+check-hold-buffers-selftest:
+	mkdir -p $(CHECK_OUT)/selftest
+	if HOLD_BUFFER_LIMIT=10 $(CHECK_OPENROAD) scripts/check_hold_buffers.tcl > $(CHECK_OUT)/selftest/hold_buffers.log 2>&1; then \
+		cat $(CHECK_OUT)/selftest/hold_buffers.log; echo "check-hold-buffers-selftest: a limit of ten passed"; exit 1; \
+	fi
+	grep "FAIL .* hold cells" $(CHECK_OUT)/selftest/hold_buffers.log
+	@echo "check-hold-buffers-selftest: PASS, the check fails at a limit of ten"
 
 # No 256x128 in the netlists, layout and platform copy
 check-no-256x128:

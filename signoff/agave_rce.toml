@@ -66,3 +66,13 @@ built = "build/handoff/agave_rce.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/handoff/*.lib"
+
+# Release 1.1 power targets, on the sustained workload of [power]
+# Release 1.0 measured 66.2 mW in all and 6.13 mW in the clock network.
+[[goal]]
+figure = "power_mw"
+max = 64.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 4.90
