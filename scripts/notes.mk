@@ -13,9 +13,22 @@ notes_session = $(1) $(NOTES_OPENROAD) scripts/report_timing_notes.tcl > $(NOTES
 	|| { tail -n 20 $(NOTES_OUT)/timing_$(2).log; echo "report-timing-notes: session $(2) failed"; exit 1; }; \
 	grep -E "report_timing_notes: (figure|$(2): [0-9]+ (hold endpoints|endpoints))" $(NOTES_OUT)/timing_$(2).log
 
-.PHONY: notes report-timing-notes report-hold-buffers clock-tree-picture notes-selftest
+.PHONY: notes report-timing-notes report-hold-buffers clock-tree-picture clock-census notes-selftest
 
-notes: report-timing-notes report-hold-buffers clock-tree-picture
+notes: report-timing-notes report-hold-buffers clock-tree-picture clock-census
+
+# Clock buffers by clock, level and size, dummy loads, hold cells, and power
+# by group and leakage by flavour at TT, with sign-off's parasitics and the
+# activity of its power run
+clock-census:
+	mkdir -p $(NOTES_OUT)
+	@for file in $(NOTES_SIGNOFF)/parasitics/TT.spef $(NOTES_SIGNOFF)/activity/activity.tcl; do \
+		[ -f $$file ] || { echo "clock-census: $$file not found, run signoff first"; exit 1; }; \
+	done
+	CENSUS_DB=$(NOTES_FINAL)/6_final.odb CENSUS_SPEF=$(NOTES_SIGNOFF)/parasitics/TT.spef \
+		CENSUS_ACTIVITY=$(NOTES_SIGNOFF)/activity/activity.tcl $(NOTES_OPENROAD) scripts/report_clock_network.tcl \
+		> $(NOTES_OUT)/clock_census.log 2>&1 || { tail -n 20 $(NOTES_OUT)/clock_census.log; exit 1; }
+	grep -E "^clock_network|^(Sequential|Combinational|Clock|Macro|Total) " $(NOTES_OUT)/clock_census.log
 
 # Worst setup paths at SS, worst hold at FF in both modes, and the hold margin
 # read with the flow's and sign-off's parasitics, in the flow's own view and
