@@ -88,7 +88,8 @@ check-no-256x128-selftest:
 scan-shift:
 	scripts/scan_shift_sim.sh
 
-# A cut chain must fail the trace, and a flop that captures D must fail the shift
+# A cut chain, a port-fed last flop and chains that end in the east must fail
+# the trace, and a flop that captures D must fail the shift
 scan-shift-selftest:
 	mkdir -p $(CHECK_OUT)/selftest
 	tclsh tests/cases/scan_fault.tcl cut $(CHECK_FINAL)/6_final.v $(CHECK_OUT)/selftest/scan_cut.v
@@ -103,4 +104,16 @@ scan-shift-selftest:
 		cat $(CHECK_OUT)/selftest/scan_tied.log; echo "scan-shift-selftest: a flop with scan_en held low passed"; exit 1; \
 	fi
 	grep "scan_shift: FAIL 1 of 8 chains" $(CHECK_OUT)/selftest/scan_tied.log
-	@echo "scan-shift-selftest: PASS, the check fails on a cut chain and on a flop that does not shift"
+	tclsh tests/cases/scan_fault.tcl portfed $(CHECK_FINAL)/6_final.v $(CHECK_OUT)/selftest/scan_portfed.v
+	if SCAN_SHIFT_DIR=$(CHECK_OUT)/selftest/scan_portfed scripts/scan_shift_sim.sh $(CHECK_OUT)/selftest/scan_portfed.v \
+		> $(CHECK_OUT)/selftest/scan_portfed.log 2>&1; then \
+		cat $(CHECK_OUT)/selftest/scan_portfed.log; echo "scan-shift-selftest: a port-fed last flop passed"; exit 1; \
+	fi
+	grep "FAIL chain 0 ends on .*, which ms_tick feeds" $(CHECK_OUT)/selftest/scan_portfed.log
+	tclsh tests/cases/scan_def_mirror.tcl $(CHECK_FINAL)/6_final.def $(CHECK_OUT)/selftest/scan_mirrored.def
+	if SCAN_SHIFT_DIR=$(CHECK_OUT)/selftest/scan_mirrored SCAN_DEF=$(CHECK_OUT)/selftest/scan_mirrored.def scripts/scan_shift_sim.sh \
+		> $(CHECK_OUT)/selftest/scan_mirrored.log 2>&1; then \
+		cat $(CHECK_OUT)/selftest/scan_mirrored.log; echo "scan-shift-selftest: chains ending in the east passed"; exit 1; \
+	fi
+	grep "FAIL chain .* east of the west quarter" $(CHECK_OUT)/selftest/scan_mirrored.log
+	@echo "scan-shift-selftest: PASS, the check fails on a cut chain, a flop that does not shift, a port-fed last flop and chains that end in the east"
