@@ -93,6 +93,11 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
 # sign-off's extraction reads slews a few percent above the flow's.
 export ECO_SLEW_MARGIN = 10
 
+# Clock leaves are sized up where the routed slew at the slow corner tops
+# 58 ps, about 50 ps at TT, so that sign-off's own extraction stays under
+# its 60 ps clock-pin limit at TT.
+export ECO_CLOCK_SLEW_PS = 58
+
 # Leakage swap after the timing ECO
 # Setup slack at the slow corner stays at or above this margin, about one
 # loaded gate at SS, so that a later fix on the routed block has room

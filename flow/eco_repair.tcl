@@ -48,6 +48,42 @@ proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# Find clock leaf buffers over the clock slew target
+# Sign-off holds clock pins to 60 ps at TT, and timing repair leaves clock
+# nets alone. The leaf buffers were sized on estimated wiring, so a leaf
+# whose routed slew at the slow corner exceeds ECO_CLOCK_SLEW_PS takes the
+# next size of the tree's list.
+proc slow_clock_leaves {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        set size [lsearch -exact $::env(CTS_BUF_LIST) $master]
+        if {$size < 0 || $size == [llength $::env(CTS_BUF_LIST)] - 1} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+            continue
+        }
+        set pins [get_pins -of_objects [get_nets [$output getName]]]
+        set worst 0
+        set driver {}
+        foreach pin $pins {
+            if {[get_property $pin direction] eq "input"} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            } else {
+                set driver [get_cells -of_objects $pin]
+            }
+        }
+        if {$worst > $::env(ECO_CLOCK_SLEW_PS)} {
+            lappend found [list $driver [lindex $::env(CTS_BUF_LIST) [expr {$size + 1}]] $worst]
+        }
+    }
+    return $found
+}
+set clock_leaves [slow_clock_leaves]
+puts "eco: [llength $clock_leaves] clock leaf buffers over $::env(ECO_CLOCK_SLEW_PS) ps of slew at the slow corner"
+
 # Stop here when nothing needs repair
 # Hold is held to the flow's margin, as in every repair before.
 set margin $::env(HOLD_SLACK_MARGIN)
@@ -55,7 +91,7 @@ set setup_worst [sta::worst_slack -max]
 set hold_worst [sta::worst_slack -min]
 set misses [electrical_misses]
 puts "eco: $misses slew and capacitance misses"
-if {$setup_worst >= 0 && $hold_worst >= $margin && $misses == 0} {
+if {$setup_worst >= 0 && $hold_worst >= $margin && $misses == 0 && ![llength $clock_leaves]} {
     puts "eco: no setup violation, hold within the $margin ps margin and no slew or load miss, the block is written unchanged"
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -81,6 +117,16 @@ foreach inst [$block getInsts] {
 # Repair setup, then hold with the flow's margin
 remove_fillers
 global_route -start_incremental
+
+# Size up the slow clock leaves first, since their loads' hold follows
+for {set round 0} {$round < 3 && [llength $clock_leaves]} {incr round} {
+    foreach entry $clock_leaves {
+        lassign $entry driver size worst
+        puts [format "eco: clock leaf %s at %.1f ps takes %s" [get_full_name $driver] $worst $size]
+        replace_cell $driver $size
+    }
+    set clock_leaves [slow_clock_leaves]
+}
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 if {$setup_worst < 0} {
