@@ -387,10 +387,31 @@ already started finishes with the old configuration.
 Scan
 ----
 
-Full scan uses eight chains, each within one clock domain, stitched by
-location after global placement by the project's own script. The chains are
-shifted in mode ``shift`` with both clocks at 10 ns, ``scan_en`` and
-``test_mode`` at 1.
+Full scan uses eight chains, each within one clock domain: chains 0 to 6 on
+clk_core and chain 7 on clk_cfg. The project's own scripts stitch them twice.
+After global placement the flops of each domain are cut into bands of equal
+count from north to south and each band is walked by location, which sets
+the members of each chain. After the clock tree each chain is ordered again
+within its own members, leaf by leaf: the leaves are walked by their centres
+west to east along the north half of the chain and back along the south
+half, and the flops of a leaf are walked from the one nearest the chain's
+last flop to the nearest next. A chain then changes clock leaf only where it
+must, which removes most hold repair on the scan inputs. Every chain starts
+and ends in the west quarter of its own span, towards the scan ports on the
+west edge, and no flop fed from an input port (a synchronizer's first stage)
+ends a chain.
+
+The chains are shifted in mode ``shift`` with both clocks at 10 ns,
+``scan_en`` and ``test_mode`` at 1.
+
+The floorplan check that CI runs at global placement sees only the first
+stitch. It still shows that every scan flop sits on exactly one chain, that
+each chain holds one clock domain (chain 7 clk_cfg) and ends on its own
+``scan_out``, and that no port-fed flop is last, since the second stitch
+keeps each chain's members and the last-flop rule. The order by leaf, the
+west-quarter rule and the leaf changes are checked on the final layout only,
+by the chain trace of ``make scan-shift``, which then shifts a pattern
+through every chain.
 
 Floorplan
 ---------
@@ -438,15 +459,34 @@ measured on every sink (flops, gated leaves and SRAM clock pins). From the
 southwest port about 90 ps go to reach the spine at SS, which leaves 240 ps
 for the tree. LVT clock buffers do not meet that, so clock buffers are SLVT
 while flops stay LVT. The tree builder makes the whole tree from the port,
-with the clock wire model set to M5 and M6 values. SRAM clock pins are hung on
-the register tree after it is built. The clk_cfg tree is balanced to the
-clk_core insertion.
+with the clock wire model set to M5 and M6 values, from ``BUFx4f`` to
+``BUFx16f``. The trunk keeps the largest size, and each leaf buffer, which
+drives flops, gates or SRAMs but no other tree buffer, is then sized down to
+the smallest buffer whose slew at its loads stays within 45 ps at SS. That
+keeps the clock-pin slew well within the 60 ps that sign-off allows at TT.
+The tree builder hangs no dummy loads. SRAM clock pins are hung on the
+register tree after it is built. Leaves that arrive more than 40 ps ahead
+of their clock's latest register get a ``BUFx4f`` in front, and the earlier
+of the two clocks gets ``BUFx4f`` cells at its port until the two mean
+arrivals at SS are within half a buffer delay. The gap between the two mean
+arrivals must stay within 10 ps at every corner, because every path between
+the clocks is timed as synchronous.
 
 Threshold-voltage flavours
 --------------------------
 
 LVT is used first and for all flops. SLVT is used for clock buffers and
-critical paths, at most 35% of cells. RVT is used for leakage recovery.
+critical paths, at most 35% of cells. RVT is used for leakage recovery: as
+the last step of the timing ECO, data-path SLVT cells whose paths have
+setup slack to spare are swapped to the RVT or LVT cell of the same
+footprint, with no change to placement or wiring. Clock buffers and clock
+gates stay SLVT for the insertion budget.
+
+Hold repair uses ``BUFx2`` RVT cells, and the repair after the clock tree may
+also use the ``HB1xp67`` to ``HB4xp67`` RVT delay cells, whose longer delay
+replaces a string of buffers. The platform bars every ``*xp*`` cell for its
+pin access, so the delay cells are allowed at that repair alone and never
+in synthesis.
 
 Latencies and throughput
 ------------------------

@@ -116,9 +116,9 @@ for {set index 0} {$index < 8} {incr index} {
 
 # Order each chain by clock leaf, then by location
 # A chain keeps its flops. Its leaves are walked by their centres, west to
-# east along the north half of the chain's band and back along the south
-# half, so that the chain still starts and ends at the west end. Within a
-# leaf the flops follow the same direction.
+# east along the north half of the chain and back along the south half, so
+# that the chain still starts and ends at the west end. Within a leaf the
+# walk goes from the flop nearest the chain's last one to the nearest next.
 set reordered {}
 set total_before 0
 set total_after 0
@@ -147,7 +147,6 @@ foreach chain $chains {
     set here [list [tcl::mathfunc::min {*}[lmap member [concat {*}[dict values $leaves]] {lindex $member 1}]] $middle]
     foreach row [list $north $south] {
         foreach centre $row {
-            # Walk the leaf's flops from the one nearest the chain's last position, always to the nearest left
             set members [dict get $leaves [lindex $centre 0]]
             while {[llength $members]} {
                 set best 0
