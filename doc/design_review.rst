@@ -7,7 +7,8 @@ floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the block's own hazards. Each finding below was shown with a failing
 case, and the plan was fixed. A second review of the plan added S1 to S4.
 S5 was found by the first sign-off run and changes the architecture; its own
-review follows the tables. The last column names the bench run, the check or the layout run
+review follows the tables. The plan of release 1.1 had a review of its own
+(P1 to P6), at the end. The last column names the bench run, the check or the layout run
 that covers the case; bench runs are named by their plusargs.
 
 First review
@@ -233,3 +234,84 @@ dropped, and the RTL with the model of ``ca6cc51``.
   sustained refresh rate (no init and no parity skip in the window).
 - The bench of the freeze commit ``ca6cc51`` fails 5 of 11 runs, since the
   model followed S5 only at ``6d5d8b6``; the specification records this.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 recovers power in release 1.0's outline without touching the
+function, the interface or the netlist of synthesis. Its plan was first
+written as area and power recovery and became power recovery after P1 and
+P2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Another mapping that removes about 9,400 cells gives about 48.9% at
+       the floorplan in the fixed core, so the floorplan check (52% within
+       one point) fails, while the requirements hold the starting
+       utilization at 52%.
+     - serious
+     - Synthesis settings and netlist stay as in release 1.0, so the
+       floorplan still reports 52.0%. Area recovery by mapping is left to a
+       derivative with its own outline.
+     - run record ``runs/2026-12-27-power-recovery.rst``: synthesis netlist
+       compared with release 1.0's; floorplan check in CI
+   * - P2
+     - The mapping item asked for timing-driven mapping at 1.25 ns with
+       fast adders, which release 1.0 already does (the flow's own ABC
+       speed script with the parallel-prefix adder map), so the area target
+       had nothing to work with.
+     - serious
+     - Mapping item removed; the targets are total power, clock power and
+       hold buffers.
+     - none needed
+   * - P3
+     - The ``HB`` delay cells match the platform's ``*xp*`` don't-use
+       pattern, which was set for poor pin access, and the ECO's route
+       already stops on a pin-access error (DRT-1231); lifting the pattern
+       for every stage also changes the mapping.
+     - serious
+     - Delay cells are allowed at the hold repair after the tree alone, and
+       kept only when a routed trial shows no pin-access stop and no DRC
+       marker on them.
+     - run record ``runs/2026-12-27-power-recovery.rst``: the detailed route's
+       log and DRC report, and sign-off's ``drc`` and ``routing``
+   * - P4
+     - The chains are stitched after the first global placement, before
+       the gate split and the tree, so no clock leaf exists to order by,
+       and chain 7 holds all 1,255 clk_cfg flops, so balancing chain
+       lengths within a domain cannot shorten the shift.
+     - moderate
+     - Stitch again after the tree, by leaf within each chain's members,
+       and count leaf changes rather than chain length. The final chain
+       trace enforces one domain a chain, chain 7 on clk_cfg, both ends in
+       the west quarter of the chain's span and no port-fed flop last.
+     - ``make scan-shift`` on the final layout (leaf changes, chain rules,
+       shift through every chain) and ``make scan-shift-selftest``
+   * - P5
+     - A Vt swap inside the timing ECO meets its full reroute, which in
+       release 1.0 took up to 2.89 ps of hold from endpoints near the
+       margin, found only at sign-off.
+     - moderate
+     - Swap same-footprint masters as the last step on the ECO's routed
+       database with no route, keep clock cells SLVT, then time setup at SS
+       and hold at FF in both modes.
+     - run record ``runs/2026-12-27-power-recovery.rst``: the swap's own timing,
+       ``make final-timing`` and sign-off's ``slack``
+   * - P6
+     - The clock-tree check measures skew within each clock, so a gap
+       between the two clocks' mean arrivals, on paths timed as synchronous,
+       would go unseen once the buffers are resized.
+     - minor
+     - The check reports the gap at each corner and fails above 10 ps; the
+       earlier clock is balanced with the smallest tree buffer, the size of
+       most leaves.
+     - ``make check-clock-tree`` on the final layout and
+       ``make check-clock-tree-selftest`` (a 1 ps gap limit fails)

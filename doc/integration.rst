@@ -11,8 +11,10 @@ Hand-off views
 Release 1.0 is commit ``6ba6a33``. Its views are the ones that
 ``make release`` wrote from a clean checkout of that commit, after the
 layout signed off and passed ``signoff run --release`` (run record of
-release 1.0). ``make handoff`` writes every view from the layout after the
-timing ECO into ``build/handoff`` and then checks them
+release 1.0). Release 1.1 keeps release 1.0's outline, pins, macros, power
+grid and feed points, so its views drop into the same place. ``views/`` now holds the abstract and timing models of release 1.1's layout (run record of the power recovery). Its clean-checkout ``make release`` has not been run yet, so the released views are still release 1.0's, from commit ``6ba6a33``.
+``make handoff`` writes every view from the layout after the timing ECO
+and the leakage swap into ``build/handoff`` and then checks them
 (``make check-handoff``). Each timing model and each mode's constraints are
 written in an OpenROAD session of their own, with one corner loaded. The
 abstract and the timing models are also committed in ``views/``, and
@@ -79,11 +81,30 @@ The block's insertion delay from its clock port to its registers is at most
 350 ps, so that it balances with the MAC's port registers. The timing models
 carry the insertion in their clock-to-output, setup and hold figures, and the
 constraints' header gives each clock's mean arrival at the registers, which
-is what you balance against. On the signed-off layout (run record of the
-frozen RTL, rebuilt unchanged by release 1.0) the mean arrivals are
-253.3 ps at SS, 202.6 ps at TT and 177.1 ps at FF for clk_core, and 257.1,
-206.8 and 181.4 ps for clk_cfg, and the largest insertion is 284.9 ps at
-SS.
+is what you balance against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Mean arrival of clk_core at SS, TT and FF
+     - 253.3, 202.6, 177.1 ps
+     - 252.8, 200.5, 173.7 ps
+   * - Mean arrival of clk_cfg at SS, TT and FF
+     - 257.1, 206.8, 181.4 ps
+     - 252.7, 199.9, 171.9 ps
+   * - Largest insertion
+     - 284.9 ps at SS
+     - 279.3 ps at SS
+   * - Power on the sustained workload
+     - 66.2 mW
+     - 62.93 mW
+
+Release 1.0's figures come from its signed-off layout (run record of the
+frozen RTL, rebuilt unchanged by release 1.0), release 1.1's from the
+sign-off in the run record of the power recovery.
 
 Resets
 ------
@@ -174,7 +195,9 @@ the SRAMs at the power that their views and the specification give), the
 block's static drop is 1.643% of the supply (11.5 mV), in the sign-off run
 recorded as the layout of the frozen RTL after its timing ECO and again in
 the sign-off of release 1.0. That leaves 1.357% of the 3% budget for the
-SoC's grid down to the block's M9.
+SoC's grid down to the block's M9. Release 1.1 draws 62.9 mW on the same
+workload and drops 1.593% (11.2 mV) at the same points, so the budget
+left for the SoC is unchanged or larger.
 
 Routing layers
 --------------
@@ -191,7 +214,9 @@ inverted. Chain 7 holds 1,255 clk_cfg registers and its ``scan_out`` is
 inverted, because every scan flop shifts through its inverting output and
 the chain holds an odd number of them. Shift them
 with ``scan_en`` and ``test_mode`` at 1 and both clocks at 10 ns, for at
-least 1,255 cycles to flush every chain. ``scan_en`` and ``test_mode`` must
+least 1,255 cycles to flush every chain. Release 1.1 orders each chain by
+clock leaf, which changes the order of the registers within a chain but
+not the chains' members, lengths or inversion. ``scan_en`` and ``test_mode`` must
 be 0 in functional mode.
 
 Estimates

@@ -102,3 +102,23 @@ without fill.
      - 0
      - 0 (router), drc failed: 334 corner spacing markers
      - 8,919
+   * - :doc:`2026-12-27-release-1.0-power`, power by group and clock
+       network of release 1.0's layout
+     - ``6ba6a33``
+     - measurement of the released layout, no flow stage
+     - +0.045
+     - 0
+     - +0.004 (FF)
+     - 0
+     - 0 (router), drc passed
+     - 8,919
+   * - :doc:`2026-12-27-power-recovery`, release 1.1's flow from an empty
+       flow folder, ECO and leakage swap
+     - ``065e0d2`` flow, ``68c637b`` ECO
+     - GDS after the ECO and the leakage swap, full sign-off ``SIGNOFF PASS``
+     - +0.015
+     - 0
+     - +0.005 (FF)
+     - 0
+     - drc passed; 1,822 router markers after the ECO's reroute
+     - 8,526
