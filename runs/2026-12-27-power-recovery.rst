@@ -346,9 +346,10 @@ Sign-off's figures on the same bench run and power window.
 What was not done
 -----------------
 
-- The clean-checkout ``make release`` of release 1.1 was not run. It must
-  rebuild the views committed in ``views/`` and the figures of
-  ``runs/signoff.csv``, which come from this run.
+- The clean-checkout ``make release`` of release 1.1 was not run here. It
+  must rebuild the views committed in ``views/`` and the figures of
+  ``runs/signoff.csv``, which come from this run. Two later attempts did
+  not finish (:doc:`2026-12-27-release-1.1`).
 - The cause of the ECO route's 1,822 markers is not confirmed. The base
   route left none, and the ECO changed no clock net but one leaf, so the
   next step is to keep the clock nets' wiring in the full reroute, except
@@ -360,13 +361,14 @@ What was not done
 - The swapped masters were not checked against the don't-use list; they
   are the LVT and RVT twins of mapped SLVT cells, whose names match none of
   its patterns.
-- ``make notes`` (worst paths, hold census by stage, clock tree pictures)
-  was not run on this layout.
-- The self-tests of the new checks were run on release 1.0's layout, not on
-  this one: the clock-tree check with a 1 ps gap limit, the hold cell check
-  with a limit of ten, and the chain trace on a port-fed last flop and on
-  mirrored placement all failed as they should. ``make checks-selftest``
-  was not run as a whole.
+- For this record, ``make notes`` (worst paths, hold census by stage,
+  clock tree pictures) was not run on this layout, and the self-tests of
+  the new checks were run on release 1.0's layout, not on this one: the
+  clock-tree check with a 1 ps gap limit, the hold cell check with a limit
+  of ten, and the chain trace on a port-fed last flop and on mirrored
+  placement all failed as they should. Later the same day ``make notes``
+  and ``make checks-selftest`` as a whole ran on this layout and passed
+  (:doc:`2026-12-27-release-1.1`).
 - No second sign-off run confirmed the record, and neither
   ``signoff run --release`` nor ``make check-handoff`` was run on this
   layout.

@@ -122,3 +122,14 @@ without fill.
      - 0
      - drc passed; 1,822 router markers after the ECO's reroute
      - 8,526
+   * - :doc:`2026-12-27-release-1.1`, release 1.1's ``make release`` from a
+       clean checkout, two attempts
+     - ``1ccc86e``
+     - not finished: the first cut off in the ECO's route, the second
+       stopped there; sign-off not reached
+     - +0.026 before the ECO (final report)
+     - 0
+     - -0.0002 (FF) before the ECO
+     - 0
+     - 0 (router, base route)
+     - not read

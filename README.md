@@ -36,7 +36,7 @@ flow of commits `065e0d2` (to GDS) and `68c637b` (ECO and leakage swap)
 built from an empty flow folder at 12 threads
 ([runs/2026-12-27-power-recovery.rst](runs/2026-12-27-power-recovery.rst)),
 which gave `SIGNOFF PASS agave_rce: 29 passed`. The clean-checkout `make release` of release 1.1
-has not been run yet (see Status). Power is sign-off's, at TT on the same
+has not finished yet (see Status). Power is sign-off's, at TT on the same
 bench run (`test=workload`) and power window for both releases.
 
 | Target | Limit | Release 1.0 | Release 1.1 |
@@ -87,10 +87,16 @@ ECO and the swap. Its sign-off gave `SIGNOFF PASS agave_rce: 29 passed`, with th
 4.90 mW) and every target of release 1.0 still met. The abstract and the
 four timing models of that layout are committed in `views/`, and its
 figures in `runs/signoff.csv`. `signoff run --release` and the checks of
-the hand-off views were not run on it, and the clean-checkout
-`make release` of release 1.1, which must rebuild them, has not been run; until it passes,
-release 1.0 is the released block
+the hand-off views were not run on it
 ([runs/2026-12-27-power-recovery.rst](runs/2026-12-27-power-recovery.rst)).
+Two attempts at the clean-checkout `make release` of commit `1ccc86e`,
+which must rebuild those views and figures, did not finish
+([runs/2026-12-27-release-1.1.rst](runs/2026-12-27-release-1.1.rst)). The
+first rebuilt the layout run's files byte for byte up to the ECO and was
+cut off in the ECO when its machine was shut down. The second, on a machine that routes
+2.7 times as slowly, gave the same figures up to the ECO's repair, and was
+stopped there since the whole run would need about 12 hours on it. Until a
+`make release` passes, release 1.0 is the released block.
 
 Open or estimated:
 
