@@ -57,9 +57,10 @@ build and was equal byte for byte:
        nets cleared), then the incremental route, which was running when
        the machine stopped
 
-The placement, clock tree and global route took 1 to 2 minutes longer than
-in the layout run because ``make checks-selftest`` and ``make notes`` ran
-beside them on the layout run's build, on 3 and 2 threads (below).
+Floorplan and placement, the clock tree and the global route took 2 to 5
+minutes longer each than in the layout run (14.2, 6.8 and 6.5 min against
+9.0, 4.6 and 4.6 min), while ``make checks-selftest`` and ``make notes``
+ran beside them on the layout run's build, on 3 and 2 threads (below).
 
 Second attempt
 --------------
@@ -81,7 +82,8 @@ run also printed was equal:
      - Result
    * - Synthesis
      - 5.0 min
-     - ``1_2_yosys.v``
+     - ``1_2_yosys.v`` not compared: no earlier build was left to compare
+       it with
    * - Floorplan and placement
      - 23.8 min
      -
