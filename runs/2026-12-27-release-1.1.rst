@@ -11,9 +11,10 @@ As for release 1.0 (:doc:`2026-12-26-release-1.0`), ``make release`` runs
 the flow to GDS, the timing ECO with the leakage swap, the hand-off views,
 ``signoff run`` and the project's own checks, then
 ``signoff run signoff/agave_rce.toml --release`` and ``make check-handoff``
-on the same build. Two attempts were made on 2026-12-27 and neither
-finished, so release 1.1 is not released and release 1.0 (commit
-``6ba6a33``) stays the released block. Every figure of release 1.1 in the
+on the same build. Three attempts were made on 2026-12-27 and none
+finished from an empty folder, so release 1.1 is not released and release 1.0 (commit
+``6ba6a33``) stays the released block. The third attempt went on from the
+second's build rather than from an empty folder. Every figure of release 1.1 in the
 README still comes from the layout run of :doc:`2026-12-27-power-recovery`.
 
 First attempt
@@ -122,7 +123,134 @@ In the layout run the ECO took 138 min and its steps after the ECO about
 an hour; at this machine's pace, 2.7 times as slow in routing, they would
 have taken 7 to 8 more hours. With its base stages at 4 h 35 min, the
 whole ``make release`` needs about 12 hours on this machine, against about
-5 hours on the first attempt's.
+5 hours on the first attempt's. The third attempt measured the ECO at
+4 h 37 min on this machine, which brings the estimate to about 11 hours
+(below).
+
+Third attempt: the second attempt's build, resumed
+--------------------------------------------------
+
+At 16:23 ``make release NUM_CORES=12`` was started again in the second
+attempt's clone of ``1ccc86e`` and build folder, on the same machine, so
+that make went on from the second attempt's results up to
+``6_final.gds`` instead of from an empty folder. This is not the run that
+the release asks for: its stages up to the ECO are the second attempt's,
+and it shows the ECO and the steps after it on a clean clone's build, not
+a clean-checkout ``make release`` from end to end.
+
+make redid one base step, the merge of the base GDS (18 s), because the
+flow's merge rule depends on a check target that always runs, and then
+started the ECO at 16:24, since the base ``6_final.gds`` was new. The ECO
+printed the same repair as the second attempt and the layout run, to the
+line (the block above), and its route followed the layout run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the ECO
+     - Time
+     - Result
+   * - Repair and legalization
+     - 11 min
+     - 65 cells changed, 1,024 nets cleared, as in the layout run
+   * - Incremental route
+     - 16:35 to 17:49
+     - 5,861 violations after the first pass (36 min), 1,822 after the
+       second (41 min), then DRT-1231 in the third pass on the same pin as
+       in the layout run, ``g_tile[6].u_tile/write_data[24]``'s D pin
+   * - Full reroute of every signal net
+     - 2 h 44 min, to 20:39
+     - 24,072 violations after the first pass (34 min), as in the layout
+       run, 4,906 after the second (53 min) and 4,078 after the third (43
+       min), then 1,822 through the 64th pass, as in the layout run; each
+       pass at 1,822 took under a second
+   * - Timing after the reroute
+     - 5 min, to 20:44
+     - slow setup +4.2 ps, fast hold +4.9 ps, 0 slew and capacitance
+       misses, as in the layout run
+   * - Leakage swap
+     - 6.9 min
+     - 9,627 cells to RVT and 2,111 to LVT, SLVT 21.38% to 2.96% of the
+       cells, leakage at the slow corner 1,300.1 to 637.8 uW, slow setup
+       +4.2 ps and fast hold +4.9 ps, as in the layout run
+   * - Final report and GDS of the ECO
+     - 9.2 min, to 21:00
+     -
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_tile\[6\].u_tile/write_data\[24\]$_SDFF_PP0_/D does not have access point
+   eco: detailed routing stopped (DRT-1231); every signal net is routed again
+   [INFO DRT-0199]   Number of violations = 24072.
+
+The ECO, from 16:24 to 21:00, took 4 h 37 min on this machine. make then
+wrote the hand-off views, from 21:00 to 21:16. The abstract and the four
+timing models are equal byte for byte (``cmp``) to those in ``views/``,
+which the layout run wrote, and sign-off's ``rebuilt`` check passed on
+them. ``signoff run`` took 33 min and gave:
+
+.. code-block:: text
+
+   signoff 1.6d: agave_rce (block, asap7); logs in .../signoff/agave_rce
+   PASS  slack        36 of 36 items passed, 270 s
+   PASS  power        4 of 4 items passed, 1700 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS agave_rce: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The 17 figures that it printed (power 62.926 mW, setup +0.015449 ns, hold
++0.004873 ns, cell area 8,526.2 um2 among them) equal those of
+``runs/signoff.csv`` to the digits printed. The lock was not compared in
+this run (``N/A lock``): sign-off finds the locked files beside the
+project's own checkout, not beside a clone in the build cache. ``signoff
+lock`` on the project's own checkout, whose locked files are those of
+``1ccc86e``, passed.
+
+make then ran the project's own checks on the same build, and every one
+passed (21:49 to 22:04):
+
+.. code-block:: text
+
+   XCHECK PASS
+   clock_tree: PASS worst insertion 279.3 ps (limit 350), worst skew 58.2 ps (limit 80), clocks 1.8 ps apart (limit 10), at 3 corners in 2 modes with sign-off's parasitics
+   check_vt_share: PASS SLVT 2.96% (limit 35%), LVT 22.80%, RVT 74.24% of 63755 cells
+   check_hold_buffers: PASS 1109 hold cells, 110.4 um2 (limit 2000)
+   no_256x128: PASS no fakeram_256x128 in 6 inputs
+   scan_shift: PASS 8 chains, 1511 cycles
+   scan_trace: 969 clock leaf changes along the chains
+   check-feed-points: PASS signoff/agave_rce.feed.toml equals the points built from the floorplan
+
+Since make's own ``signoff run --release`` and ``make check-handoff`` would
+end after the time left to the run, the same two commands were run by
+hand on the same build from 21:26, beside make:
+
+.. code-block:: text
+
+   check_handoff_lef: PASS .../handoff/agave_rce.lef agrees with the GDS, the netlists, the pin plan and the feed points
+   check_handoff_sdc: PASS 2 files stand alone, state the 20 ps arrival difference and constrain every port
+   check_handoff_liberty: PASS agave_rce_ss.lib (func, SS), 1176 figures within 1.0 ps of the block
+   check_handoff_liberty: PASS agave_rce_tt.lib (func, TT), 1176 figures within 1.0 ps of the block
+   check_handoff_liberty: PASS agave_rce_ff.lib (func, FF), 1176 figures within 1.0 ps of the block
+   check_handoff_liberty: PASS agave_rce_shift_ss.lib (shift, SS), 208 figures within 1.0 ps of the block
+   no_256x128: PASS no fakeram_256x128 in 11 inputs
+
+``signoff run signoff/agave_rce.toml --release --out
+build/signoff/release-beside`` gave ``SIGNOFF PASS agave_rce: 29 passed;
+not applicable: lock, frozen, antenna, levels, faults``, with
+``"release": true``, ``"verdict": "PASS"`` and ``not_run`` empty in its
+report, and the same printed figures as the first run. make's own
+``signoff run --release`` started at 22:04 and had not ended when this
+record was written, and its ``make check-handoff`` had not started.
+
+Synthesis of the second attempt against release 1.0
+----------------------------------------------------
+
+At 16:25 ``make synth`` ran in a fresh clone of ``6ba6a33`` (release 1.0)
+with an empty build folder. Its ``1_2_yosys.v``, ``1_synth.odb`` and
+``1_synth.sdc`` are equal byte for byte to the second attempt's (SHA-256
+``47433e525a946059...`` for the netlist), so the second attempt's
+synthesis netlist is release 1.0's, as the specification requires of
+release 1.1.
 
 Self-tests and notes on the layout run's build
 ----------------------------------------------
@@ -169,19 +297,34 @@ colours.
 What was not done
 -----------------
 
-- Release 1.1 is not released: no ``make release`` of ``1ccc86e`` reached
-  the ECO's end, so neither ``signoff run --release`` nor
-  ``make check-handoff`` ran on a clean-checkout build of release 1.1, and
-  the views in ``views/`` and the figures of ``runs/signoff.csv`` are still
-  those of :doc:`2026-12-27-power-recovery`, not yet rebuilt from a clean
-  checkout.
+- Release 1.1 is not released: no ``make release`` of ``1ccc86e`` ran from
+  an empty folder to its end. The third attempt went on from the second's
+  build, so its stages up to the ECO are the second attempt's, and its
+  release run and view checks were run by hand beside make, since make's
+  own would end after the time left to the run.
+- A clean-checkout ``make release`` of release 1.1 needs about 11 hours on
+  the machine of the second and third attempts: 4 h 35 min to the ECO
+  (second attempt), 4 h 37 min for the ECO and 16 min for the hand-off
+  views (third attempt), and about 1 h 10 min for the sign-off run, the
+  own checks, the release run and the view checks (33 min for the sign-off
+  run, the rest estimated from it). That is more than the time that one
+  run is given here. On the first attempt's machine it needs about 5
+  hours.
 - The first attempt's files were compared byte for byte with the layout
   run's build while both existed; neither build is kept. The second
-  attempt's files were compared with none, since the layout run's build
-  was gone; its figures were compared with the layout run's record.
+  attempt's files were compared with the layout run's record, and its
+  synthesis with release 1.0's (above). The third attempt's views were
+  compared byte for byte with ``views/``.
 - The self-tests and notes ran on the layout run's build while the first
-  attempt ran; they were not run on a clean-checkout build.
+  attempt ran; they were not run on the third attempt's build.
 - The ECO's incremental route, which stops with DRT-1231 on this layout,
   and its full reroute of every signal net take most of the ECO's time.
   Neither was changed here, since a change to the route changes the layout
   and so the views that the release must rebuild.
+- Noticed in the flow and not changed, for the same reason: the ECO's
+  message for a block that needs no repair names setup, hold and the slew
+  and load misses, but not the clock-leaf slew that the same test checks;
+  and ``slow_clock_leaves`` in ``eco_repair.tcl`` takes every clock tree
+  buffer below the largest size, not only leaves, as its name says, and
+  walks the loads' slew much as the leaf sizing of
+  ``clock_tree_finish.tcl`` does, without sharing its code.

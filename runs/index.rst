@@ -123,13 +123,15 @@ without fill.
      - drc passed; 1,822 router markers after the ECO's reroute
      - 8,526
    * - :doc:`2026-12-27-release-1.1`, release 1.1's ``make release`` from a
-       clean checkout, two attempts
+       clean checkout, three attempts
      - ``1ccc86e``
-     - not finished: the first cut off in the ECO's route, the second
-       stopped there; sign-off not reached
-     - +0.026 before the ECO (final report)
+     - not finished from an empty folder: the first cut off in the ECO's
+       route, the second stopped there; the third, going on from the
+       second's build, rebuilt ``views/`` byte for byte and gave
+       ``SIGNOFF PASS`` with the figures of ``runs/signoff.csv``
+     - +0.015 (third attempt's sign-off)
      - 0
-     - -0.0002 (FF) before the ECO
+     - +0.005 (FF)
      - 0
-     - 0 (router, base route)
-     - not read
+     - drc passed; 1,822 router markers after the ECO's reroute
+     - 8,526

@@ -89,14 +89,24 @@ four timing models of that layout are committed in `views/`, and its
 figures in `runs/signoff.csv`. `signoff run --release` and the checks of
 the hand-off views were not run on it
 ([runs/2026-12-27-power-recovery.rst](runs/2026-12-27-power-recovery.rst)).
-Two attempts at the clean-checkout `make release` of commit `1ccc86e`,
-which must rebuild those views and figures, did not finish
-([runs/2026-12-27-release-1.1.rst](runs/2026-12-27-release-1.1.rst)). The
-first rebuilt the layout run's files byte for byte up to the ECO and was
-cut off in the ECO when its machine was shut down. The second, on a machine that routes
-2.7 times as slowly, gave the same figures up to the ECO's repair, and was
-stopped there since the whole run would need about 12 hours on it. Until a
-`make release` passes, release 1.0 is the released block.
+Three attempts at the clean-checkout `make release` of commit `1ccc86e`,
+which must rebuild those views and figures, did not finish from an empty
+folder ([runs/2026-12-27-release-1.1.rst](runs/2026-12-27-release-1.1.rst)).
+The first rebuilt the layout run's files byte for byte up to the ECO and
+was cut off in the ECO when its machine was shut down. The second, on a
+machine that routes 2.7 times as slowly, gave the same figures up to the
+ECO's repair and was stopped there, since the whole run needs about 11
+hours on it. The third went on from the second's build on the same
+machine: its ECO and leakage swap printed the layout run's figures, and the
+abstract and the four timing models that it wrote equal those in `views/`
+byte for byte. Its `signoff run` gave `SIGNOFF PASS agave_rce: 29 passed`
+with the figures of `runs/signoff.csv`, and its own checks passed; the
+release run (`signoff run --release`, `SIGNOFF PASS` with nothing left
+out) and the checks of the hand-off views passed when run by hand on its
+build, beside make, whose own release steps had not ended. Since the third attempt did
+not start from an empty folder, it is not the clean-checkout run that the
+release asks for, and release 1.0 stays the released block until one
+passes.
 
 Open or estimated:
 
