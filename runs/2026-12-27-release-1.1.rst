@@ -307,7 +307,8 @@ What was not done
   (second attempt), 4 h 37 min for the ECO and 16 min for the hand-off
   views (third attempt), and about 1 h 10 min for the sign-off run, the
   own checks, the release run and the view checks (33 min for the sign-off
-  run, the rest estimated from it). That is more than the time that one
+  run and 15 min for the own checks in the third attempt; the release run
+  and the view checks estimated from them, since make's own did not end). That is more than the time that one
   run is given here. On the first attempt's machine it needs about 5
   hours.
 - The first attempt's files were compared byte for byte with the layout
@@ -317,6 +318,9 @@ What was not done
   compared byte for byte with ``views/``.
 - The self-tests and notes ran on the layout run's build while the first
   attempt ran; they were not run on the third attempt's build.
+- No layout picture was made of the third attempt's GDS, and its GDS was
+  not compared with the layout run's, whose build is gone; the picture in
+  the README is the layout run's.
 - The ECO's incremental route, which stops with DRT-1231 on this layout,
   and its full reroute of every signal net take most of the ECO's time.
   Neither was changed here, since a change to the route changes the layout
@@ -325,6 +329,6 @@ What was not done
   message for a block that needs no repair names setup, hold and the slew
   and load misses, but not the clock-leaf slew that the same test checks;
   and ``slow_clock_leaves`` in ``eco_repair.tcl`` takes every clock tree
-  buffer below the largest size, not only leaves, as its name says, and
+  buffer below the largest size, where its name says leaves only, and
   walks the loads' slew much as the leaf sizing of
   ``clock_tree_finish.tcl`` does, without sharing its code.
