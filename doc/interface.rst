@@ -184,7 +184,8 @@ Rate-table entry
       * - 19:10
         - airtime of one attempt
       * - 31:20
-        - throughput weight *V*
+        - throughput weight *V*, the rate's data per unit of airtime, in
+          one unit for all entries
 
 Statistics slot word
    Slot *i* of a station is bits 32\ *i*\ +31 to 32\ *i* of its statistics
@@ -260,7 +261,8 @@ both high. ``cmp_ready`` depends only on the block's state, never on
 ``cmp_valid``. It is high in phases 1 to 3 of the slot schedule while the core
 is out of reset and no accepted record waits for its read, and low in phase 0.
 At most one record is accepted per four cycles, and a record held valid is
-accepted within four cycles.
+accepted within four cycles. A record may be changed or withdrawn until it is
+accepted.
 
 The record's row is written, and ``cmp_done`` is high with
 ``cmp_done_station`` for one cycle, 4 to 6 cycles after acceptance. Records
@@ -275,8 +277,9 @@ both high. ``qry_ready`` does not depend on ``qry_valid``. It is high while
 ``CONTROL.ENABLE`` is 1, the core is out of reset and no accepted query waits
 for its station-table read. The read happens in the first phase-3 or phase-0
 cycle after acceptance, so a query presented while none waits is accepted at
-once and answered 5 to 7 cycles after it was first presented. Responses come
-in the order of acceptance, each with ``rsp_valid`` high for one cycle.
+once and answered 5 to 7 cycles after it was first presented. A query may be
+changed or withdrawn until it is accepted. Responses come in the order of
+acceptance, each with ``rsp_valid`` high for one cycle.
 
 Timing of the response fields:
 
@@ -291,8 +294,8 @@ Millisecond tick
 ----------------
 
 Every cycle in which ``ms_tick`` is high adds one to the 11-bit millisecond
-count. A tick high in cycle *x* is counted from cycle *x*\ +2 on. The count is
-0 after the core reset.
+count. A tick high in cycle *x* is counted from cycle *x*\ +2 on. A tick in a
+cycle of the core reset is not counted. The count is 0 after the core reset.
 
 Registers
 ---------
@@ -446,12 +449,25 @@ Station commands
 ----------------
 
 A write of ``STA_CMD`` that is not refused sets the command busy and raises a
-level request to the core. The core carries the command out at its next scan
-decision on that station made while ``CONTROL.ENABLE`` is 1, within 1,024
-cycles plus the pipeline depth, and acknowledges with a level. Busy clears
-once the request and the acknowledge are both low again; then ``STA_DATA``
-holds the result of a read. While ``CONTROL.ENABLE`` is 0 the command waits.
-Software polls ``STATUS`` bit 1 or ``STA_CMD`` bit 31.
+level request to the core. The core carries the command out in the slot of
+its next scan decision on that station made while ``CONTROL.ENABLE`` is 1.
+That decision comes within 1,024 cycles of the latest of the ``STA_CMD``
+write, the end of the last core reset and the write that set
+``CONTROL.ENABLE``, as long as ``CONTROL.ENABLE`` stays 1 and the core stays
+out of reset. While ``CONTROL.ENABLE`` is 0 the command waits.
+
+The cycles below are named as in :doc:`specification` (Refresh path), where
+the slot that carries the command out reads the statistics row in cycle *m*
+and *W* is the refresh write offset. The core acknowledges with a level in
+the station-table write cycle *m*\ +\ *W*\ +4, for a read command as for an
+init. By then an init's rows are both written and a read's ``STA_DATA`` is
+captured. Busy clears once the request and the acknowledge are both low again.
+A read of ``STATUS`` bit 1 or ``STA_CMD`` bit 31 whose address handshake is at
+an edge up to the one that ends cycle *m*\ +\ *W*\ +6 returns 1, and from the
+edge that ends cycle *m*\ +\ *W*\ +7 on it returns 0, at every ``LANES`` value
+and on either clk_cfg edge parity. Once busy has cleared, ``STA_DATA`` holds
+the result of a read until the next core reset, which clears it. Software
+polls ``STATUS`` bit 1 or ``STA_CMD`` bit 31.
 
 Outcomes where requests meet
 ----------------------------
@@ -561,8 +577,14 @@ to that long again.
 Software sequence
 -----------------
 
-After reset you write the rate table, the configuration registers, then an
-init command for every station in use, and last ``CONTROL.ENABLE``; the init
-commands wait until then. Rate-table entry 0 should hold the band's most
-robust rate, since the fallback chain of a parity error uses it, and slot 0 of
-every station should map to the station's most robust rate.
+After both resets you write the rate table and the configuration registers
+and set ``CONTROL.ENABLE``. Then you initialize each station in use in turn.
+For each, write ``STA_MAP0`` to ``STA_MAP2`` and ``STA_VALID``, write
+``STA_CMD`` with bit 8 set, and wait until busy clears. There is no command
+queue, so the next station's writes must wait for that.
+
+Until its init, a station's rows hold the SRAMs' power-up contents.
+Refreshes may rewrite them, and parity errors in them are counted in
+``PARITY_COUNT``. The MAC must not query a station before its init. Rate-table entry 0 should hold the
+band's most robust rate, since the fallback chain of a parity error uses it,
+and slot 0 of every station should map to the station's most robust rate.

@@ -322,8 +322,8 @@ Software initializes or reads a station through the ``STA_*`` registers. The
 refresh controller carries out a command when its scan next decides on that
 station, so every write of a station's rows comes from one pipeline in scan
 order. An init takes the place of that station's refresh; a read does not.
-A command is carried out within 256 slots (1,024 cycles) plus the pipeline
-depth.
+:doc:`interface` (Station commands) gives the bound on the decision and the
+cycle in which busy clears.
 
 Init
    The statistics write at *m*\ +\ *W* gives every slot probability 0 and the
