@@ -263,8 +263,8 @@ P2.
        derivative with its own outline.
      - run record ``runs/2026-12-27-power-recovery.rst``: synthesis netlist
        compared with release 1.0's; run record
-       ``runs/2026-12-27-release-1.1.rst``: the second release attempt's
-       netlist compared with ``make synth`` of release 1.0's commit;
+       ``runs/2026-12-27-release-1.1.rst``: the release run's netlist
+       compared with ``make synth`` of release 1.0's commit;
        floorplan check in CI
    * - P2
      - The mapping item asked for timing-driven mapping at 1.25 ns with

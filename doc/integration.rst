@@ -8,11 +8,13 @@ connect, time and power it. Ports and registers are in :doc:`interface`.
 Hand-off views
 --------------
 
-Release 1.0 is commit ``6ba6a33``. Its views are the ones that
+Release 1.1 is commit ``c53103f``. Its views are the ones that
 ``make release`` wrote from a clean checkout of that commit, after the
 layout signed off and passed ``signoff run --release`` (run record of
-release 1.0). Release 1.1 keeps release 1.0's outline, pins, macros, power
-grid and feed points, so its views drop into the same place. ``views/`` now holds the abstract and timing models of release 1.1's layout (run record of the power recovery). Its clean-checkout ``make release`` has not finished yet from an empty folder (run record of release 1.1's make release), so the released views are still release 1.0's, from commit ``6ba6a33``. A ``make release`` of release 1.1 that went on from an earlier attempt's build wrote the same abstract and timing models, byte for byte.
+release 1.1's make release). Release 1.1 keeps release 1.0's outline, pins,
+macros, power grid and feed points, so its views drop into the place of
+release 1.0's (commit ``6ba6a33``). ``views/`` holds release 1.1's abstract
+and timing models, which that run rebuilt byte for byte.
 ``make handoff`` writes every view from the layout after the timing ECO
 and the leakage swap into ``build/handoff`` and then checks them
 (``make check-handoff``). Each timing model and each mode's constraints are
@@ -104,7 +106,8 @@ is what you balance against.
 
 Release 1.0's figures come from its signed-off layout (run record of the
 frozen RTL, rebuilt unchanged by release 1.0), release 1.1's from the
-sign-off in the run record of the power recovery.
+sign-off of its ``make release`` (run record of release 1.1's make
+release), which equal those of the power recovery's layout run.
 
 Resets
 ------

@@ -1,9 +1,9 @@
-Release 1.1: clean-checkout make release (not finished)
-=======================================================
+Release 1.1: clean-checkout make release
+========================================
 
-Runs of 2026-12-27. Release 1.1 is to be released by one ``make release``
-from a clean checkout of commit ``1ccc86e``, with ``build/`` linked to an
-empty folder::
+Runs of 2026-12-27 and 2026-12-28. Release 1.1 is released by one
+``make release`` from a clean checkout with ``build/`` linked to an empty
+folder::
 
    make release NUM_CORES=12
 
@@ -11,11 +11,242 @@ As for release 1.0 (:doc:`2026-12-26-release-1.0`), ``make release`` runs
 the flow to GDS, the timing ECO with the leakage swap, the hand-off views,
 ``signoff run`` and the project's own checks, then
 ``signoff run signoff/agave_rce.toml --release`` and ``make check-handoff``
-on the same build. Three attempts were made on 2026-12-27 and none
-finished from an empty folder, so release 1.1 is not released and release 1.0 (commit
-``6ba6a33``) stays the released block. The third attempt went on from the
-second's build rather than from an empty folder. Every figure of release 1.1 in the
-README still comes from the layout run of :doc:`2026-12-27-power-recovery`.
+on the same build. Four attempts were made. The first three, on
+2026-12-27, did not finish from an empty folder (below). The fourth, on
+2026-12-28, ran from a fresh clone of commit ``c53103f``, whose flow, RTL,
+constraints, limits and sign-off configuration are those of ``1ccc86e``
+(the commits between them change documents only), and passed every step.
+Release 1.1 is commit ``c53103f`` and the views that this run built.
+
+Fourth attempt: the release run
+-------------------------------
+
+The clone started at 04:46 on a machine of the project's kind with 15
+cores of an Intel Xeon at 2.6 GHz, and make ended at 08:27, 3 h 41 min in
+all, with no error from make (its exit status was not captured, since it
+ran in the background). From 04:52 to 05:17, ``.ci/run`` ran beside it on
+another fresh clone with an empty ``HOME`` and 8 threads, during placement,
+the clock tree and the global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - Synthesis
+     - 2.1 min
+     - ``1_2_yosys.v`` with SHA-256 ``47433e525a946059...``, the netlist of
+       the second attempt and of ``make synth`` of ``6ba6a33`` (release 1.0)
+   * - Floorplan and placement
+     - 8.3 min
+     -
+   * - Clock tree and repair
+     - 4.4 min
+     -
+   * - Global route
+     - 4.6 min
+     - no overflow, 17.81% of resources (M2 33.85%, M3 29.30%), as in the
+       layout run
+   * - Detailed route
+     - 68.2 min
+     - 0 violations; 22,377 after the first pass and 10 after the fifth,
+       as in the layout run
+   * - Fill, final report and GDS
+     - 4.0 min
+     - worst setup slack +26.40 ps in the final report, as in the layout
+       run
+   * - Timing ECO
+     - 92 min
+     - the same repair as the layout run's, to the line (the block below);
+       incremental route 5,861 and 1,822 violations after two passes (13.0
+       and 13.7 min), then DRT-1231 in the third on the same pin as before;
+       full reroute of every signal net in 57.6 min, 24,072 violations
+       after the first of 65 passes and 1,822 from the fifth on, as in the
+       layout run; then slow setup +4.2 ps, fast hold +4.9 ps and 0 slew and
+       capacitance misses
+   * - Leakage swap
+     - 2.4 min
+     - 9,627 cells to RVT and 2,111 to LVT, SLVT 21.38% to 2.96% of the
+       cells, leakage at the slow corner 1,300.1 to 637.8 uW, slow setup
+       +4.2 ps and fast hold +4.9 ps, as in the layout run
+   * - ECO's final report and GDS
+     - 3.3 min
+     -
+   * - ``make handoff-only``
+     - 7.2 min
+     - the abstract and the four timing models equal byte for byte
+       (``cmp``) to those in ``views/``
+   * - ``signoff run signoff/agave_rce.toml``
+     - 8.4 min
+     - ``SIGNOFF PASS agave_rce: 29 passed``
+   * - ``make own-checks``
+     - 4.8 min
+     - all passed (lines below)
+   * - ``signoff run signoff/agave_rce.toml --release``
+     - 8.7 min
+     - ``SIGNOFF PASS agave_rce: 29 passed``, with ``release`` true,
+       verdict ``PASS`` and ``not_run`` empty in its report
+   * - ``make check-handoff``
+     - 2.4 min
+     - all four checks passed (lines below)
+
+.. code-block:: text
+
+   eco: before, slow setup worst 2.1 ps total 0.0 ps, hold worst 11.6 ps total 0.0 ps
+   eco: before, fast setup worst 244.2 ps total 0.0 ps, hold worst -0.2 ps total -0.2 ps
+   eco: 1 clock leaf buffers over 58 ps of slew at the slow corner
+   eco: 82 slew and capacitance misses
+   eco: clock leaf clkbuf_2_1__f_g_tile[6].u_tile/g_lane.g_held.hold_clk at 64.0 ps takes BUFx6f_ASAP7_75t_SL
+   eco: 65 cells added, resized or moved; 1024 nets of them and their neighbours to route again
+   [ERROR DRT-1231] Pin g_tile\[6\].u_tile/write_data\[24\]$_SDFF_PP0_/D does not have access point
+   eco: detailed routing stopped (DRT-1231); every signal net is routed again
+   eco: after, slow setup worst 4.2 ps total 0.0 ps, hold worst 19.9 ps total 0.0 ps
+   eco: after, fast setup worst 247.1 ps total 0.0 ps, hold worst 4.9 ps total 0.0 ps
+   leakage_swap: 2111 cells swapped to LVT, 9627 to RVT
+
+Each base stage took less time than in the first attempt (the detailed
+route 68.2 min against 78.4), and the ECO took 92 min against the layout
+run's 138. The router's peak memory was 30.1 GB, in the ECO's reroute.
+
+Both sign-off runs printed the same summary and figures line. The figures
+in the two reports differ only in the bench's simulation time (2.92 s and
+2.99 s). From the release run (``--release``), with the rest of its 29
+passed items left out here:
+
+.. code-block:: text
+
+   signoff 1.6d: agave_rce (block, asap7); logs in .../signoff/release
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 92 s
+   PASS  power        4 of 4 items passed, 417 s
+   PASS  drc          3 of 3 items passed, 437 s
+   PASS  ir           2 of 2 items passed, 493 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=64442 die_area_um2=31128 core_area_um2=29609 cell_area_um2=8526.2 wire_length_um=3.7406e+05 power_mw=62.926 period_ns=1.25 setup_slack_ns=0.015449 hold_slack_ns=0.004873 timed_endpoints=32798 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS agave_rce: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Every one of the 17 figures in ``runs/signoff.csv`` equals the report's
+figure to the digits that the file gives. The lock was not compared in
+these two runs (``N/A lock``), because sign-off looks for the locked files
+beside the checkout and the clone sat in the build cache. ``signoff run
+signoff/agave_rce.toml --only lock`` on another clone of ``c53103f``,
+placed where the locked files are found, gave ``PASS lock 3 of 3 items
+passed``.
+
+The project's own checks, from ``make own-checks``:
+
+.. code-block:: text
+
+   XCHECK PASS
+   clock_tree: PASS worst insertion 279.3 ps (limit 350), worst skew 58.2 ps (limit 80), clocks 1.8 ps apart (limit 10), at 3 corners in 2 modes with sign-off's parasitics
+   check_vt_share: PASS SLVT 2.96% (limit 35%), LVT 22.80%, RVT 74.24% of 63755 cells
+   check_hold_buffers: PASS 1109 hold cells, 110.4 um2 (limit 2000)
+   no_256x128: PASS no fakeram_256x128 in 6 inputs
+   scan_trace: 969 clock leaf changes along the chains
+   scan_shift: PASS 8 chains, 1511 cycles
+   check-feed-points: PASS signoff/agave_rce.feed.toml equals the points built from the floorplan
+
+The checks of the hand-off views, from ``make check-handoff``:
+
+.. code-block:: text
+
+   check_handoff_lef: PASS .../handoff/agave_rce.lef agrees with the GDS, the netlists, the pin plan and the feed points
+   check_handoff_sdc: PASS 2 files stand alone, state the 20 ps arrival difference and constrain every port
+   check_handoff_liberty: PASS agave_rce_ss.lib (func, SS), 1176 figures within 1.0 ps of the block
+   check_handoff_liberty: PASS agave_rce_tt.lib (func, TT), 1176 figures within 1.0 ps of the block
+   check_handoff_liberty: PASS agave_rce_ff.lib (func, FF), 1176 figures within 1.0 ps of the block
+   check_handoff_liberty: PASS agave_rce_shift_ss.lib (shift, SS), 208 figures within 1.0 ps of the block
+   no_256x128: PASS no fakeram_256x128 in 11 inputs
+
+Power by group, from sign-off at TT on the same bench run
+(``test=workload``) and power window for both releases. Release 1.0's
+figures are those of :doc:`2026-12-27-release-1.0-power`, and release
+1.1's those of this run, which equal the layout run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0
+     - Release 1.1
+     - Limit (1.1)
+   * - Whole block
+     - 66.23 mW
+     - 62.93 mW
+     - at most 64.0 mW
+   * - SRAMs (``macro_power_mw``)
+     - 48.02 mW
+     - 48.02 mW
+     -
+   * - Clock network (``clock_power_mw``)
+     - 6.13 mW
+     - 3.42 mW
+     - at most 4.90 mW
+   * - Sequential cells
+     - 5.09 mW
+     - 5.12 mW
+     -
+   * - Combinational cells
+     - 6.99 mW
+     - 6.37 mW
+     -
+   * - Leakage, whole block
+     - 1.570 mW
+     - 1.383 mW
+     -
+   * - Internal and switching power
+     - 33.07 mW, 6.59 mW
+     - 30.43 mW, 6.11 mW
+     -
+
+The README picture (``runs/img/final_r11.png``) is now this run's: the
+flow's final report picture of the ECO's layout (``final.png``), reduced
+to 900 pixels wide and 64 colours with ImageMagick.
+
+Self-tests and notes on the release build
+-----------------------------------------
+
+After make ended, ``make checks-selftest`` and ``make notes`` ran on the
+release run's build, on 4 threads each. Every self-test failed its bad
+input, as it must:
+
+.. code-block:: text
+
+   check-clock-tree-selftest: PASS, the check fails without a tree, at a tenth of the limits and at a 1 ps gap limit
+   check-vt-share-selftest: PASS, the check fails on an all-SLVT database
+   check-hold-buffers-selftest: PASS, the check fails at a limit of ten
+   check-no-256x128-selftest: PASS, the check fails on a missing file and on the shape
+   scan-shift-selftest: PASS, the check fails on a cut chain, a flop that does not shift, a port-fed last flop and chains that end in the east
+   check-feed-points-selftest: PASS, the comparison fails on a moved point
+
+``make notes`` printed the same figures as on the layout run's build (see
+Self-tests and notes on the layout run's build, below):
+
+.. code-block:: text
+
+   report_timing_notes: figure func_SS setup 15.45 ps hold 15.98 ps
+   report_timing_notes: figure func_FF setup 328.92 ps hold 4.87 ps
+   report_timing_notes: figure shift_FF setup 5366.57 ps hold 4.87 ps
+   report_timing_notes: figure signoff_spef_func_FF setup 328.92 ps hold 4.87 ps
+   report_timing_notes: figure flow_view_FF setup 4.17 ps at SS, hold 4.87 ps at FF
+   report_hold_buffers: 1109 hold buffers: 57 global_route, 1012 clock_tree, 40 ECO; masters 97 BUFx2_ASAP7_75t_R, 1012 HB4xp67_ASAP7_75t_R
+   report_hold_buffers:   SRAM inputs                       648     65.90       641    18.0    50.0    21.8       3       198         0
+   report_hold_buffers:   scan shift paths (SI pins)        254     24.61       251    27.7     5.9     7.9      12       244         7
+   report_hold_buffers:   functional D pins of flops        206     19.74       203    32.5     5.3     8.0      48        65       138
+   clock_tree_picture: clk_core has 961 nets, 841 buffers, 119 clock gates and 0 dummy loads
+   clock_tree_picture: clk_cfg has 501 nets, 388 buffers, 112 clock gates and 0 dummy loads
+
+``make check-handoff-selftest`` then ran on the same build, on 8 threads,
+and each check of the hand-off views failed its bad input:
+
+.. code-block:: text
+
+   check-handoff-lef-selftest: PASS, the check fails on a wider outline and on a pin off its layer
+   check-handoff-sdc-selftest: PASS, the check fails on sourced constraints and on a narrowed arrival difference
+   check-handoff-liberty-selftest: PASS, the check fails on a model of the wrong corner and on a missing arc
+   check-handoff-no-256x128-selftest: PASS, the check fails on an abstract that names the shape
 
 First attempt
 -------------
@@ -297,34 +528,28 @@ colours.
 What was not done
 -----------------
 
-- Release 1.1 is not released: no ``make release`` of ``1ccc86e`` ran from
-  an empty folder to its end. The third attempt went on from the second's
-  build, so its stages up to the ECO are the second attempt's, and its
-  release run and view checks were run by hand beside make, since make's
-  own would end after the time left to the run.
-- A clean-checkout ``make release`` of release 1.1 needs about 11 hours on
-  the machine of the second and third attempts: 4 h 35 min to the ECO
-  (second attempt), 4 h 37 min for the ECO and 16 min for the hand-off
-  views (third attempt), and about 1 h 10 min for the sign-off run, the
-  own checks, the release run and the view checks (33 min for the sign-off
-  run and 15 min for the own checks in the third attempt; the release run
-  and the view checks estimated from them, since make's own did not end). That is more than the time that one
-  run is given here. On the first attempt's machine it needs about 5
-  hours.
+- The lock was not compared in the release run's two sign-off runs
+  (``N/A lock``), since the clone sat in the build cache. A separate
+  ``signoff run --only lock`` on another clone of ``c53103f`` passed.
+- make's exit status was not captured, since it ran in the background.
+  Its log ends with the last view check's ``PASS`` and holds no error line
+  from make.
+- The release run's databases and GDS were not compared byte for byte
+  with the layout run's, whose build is gone. What matches that run is the
+  abstract and the four timing models (``cmp`` with ``views/``), the
+  synthesis netlist's SHA-256, sign-off's figures and the figures that each
+  stage printed.
+- ``.ci/run`` ran beside the release run's placement, clock tree and global
+  route, so those three stage times include its load.
 - The first attempt's files were compared byte for byte with the layout
   run's build while both existed; neither build is kept. The second
   attempt's files were compared with the layout run's record, and its
   synthesis with release 1.0's (above). The third attempt's views were
   compared byte for byte with ``views/``.
-- The self-tests and notes ran on the layout run's build while the first
-  attempt ran; they were not run on the third attempt's build.
-- No layout picture was made of the third attempt's GDS, and its GDS was
-  not compared with the layout run's, whose build is gone; the picture in
-  the README is the layout run's.
 - The ECO's incremental route, which stops with DRT-1231 on this layout,
   and its full reroute of every signal net take most of the ECO's time.
-  Neither was changed here, since a change to the route changes the layout
-  and so the views that the release must rebuild.
+  Neither was changed, since a change to the route changes the released
+  layout and its views.
 - Noticed in the flow and not changed, for the same reason: the ECO's
   message for a block that needs no repair names setup, hold and the slew
   and load misses, but not the clock-leaf slew that the same test checks;

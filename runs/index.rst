@@ -123,13 +123,25 @@ without fill.
      - drc passed; 1,822 router markers after the ECO's reroute
      - 8,526
    * - :doc:`2026-12-27-release-1.1`, release 1.1's ``make release`` from a
-       clean checkout, three attempts
+       clean checkout, three unfinished attempts
      - ``1ccc86e``
      - not finished from an empty folder: the first cut off in the ECO's
        route, the second stopped there; the third, going on from the
        second's build, rebuilt ``views/`` byte for byte and gave
        ``SIGNOFF PASS`` with the figures of ``runs/signoff.csv``
      - +0.015 (third attempt's sign-off)
+     - 0
+     - +0.005 (FF)
+     - 0
+     - drc passed; 1,822 router markers after the ECO's reroute
+     - 8,526
+   * - :doc:`2026-12-27-release-1.1`, release 1.1's ``make release`` from a
+       clean checkout, fourth attempt (the release)
+     - ``c53103f``
+     - GDS after the ECO and the leakage swap, ``SIGNOFF PASS``,
+       ``signoff run --release`` passed, own checks and view checks passed;
+       ``views/`` rebuilt byte for byte
+     - +0.015
      - 0
      - +0.005 (FF)
      - 0

@@ -31,13 +31,14 @@ and from the measurements of its layout in
 Release 1.0 stays buildable: `make release` on a checkout of `6ba6a33`
 builds it again.
 
-The figures of release 1.1 come from the sign-off of the layout that the
-flow of commits `065e0d2` (to GDS) and `68c637b` (ECO and leakage swap)
-built from an empty flow folder at 12 threads
-([runs/2026-12-27-power-recovery.rst](runs/2026-12-27-power-recovery.rst)),
-which gave `SIGNOFF PASS agave_rce: 29 passed`. The clean-checkout `make release` of release 1.1
-has not finished yet (see Status). Power is sign-off's, at TT on the same
-bench run (`test=workload`) and power window for both releases.
+Release 1.1 is commit `c53103f`. Its figures come from one `make release`
+from a clean checkout of that commit, which gave `SIGNOFF PASS`, then passed
+`signoff run --release`, the project's own checks and the checks of the
+hand-off views ([runs/2026-12-27-release-1.1.rst](runs/2026-12-27-release-1.1.rst)).
+They equal those of the layout run that first built this layout
+([runs/2026-12-27-power-recovery.rst](runs/2026-12-27-power-recovery.rst)).
+Power is sign-off's, at TT on the same bench run (`test=workload`) and
+power window for both releases.
 
 | Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
@@ -78,35 +79,20 @@ the project's own checks and the checks of the hand-off views
 ([runs/2026-12-26-release-1.0.rst](runs/2026-12-26-release-1.0.rst)). Only
 `SIGNOFF PASS` from `signoff` counts as signed off.
 
-Release 1.1 is not released yet. The flow of commits `065e0d2` (to GDS)
-and `68c637b` (timing ECO and leakage swap) built its layout from an empty
-flow folder at 12 threads: synthesis, floorplan and placement equal to
-release 1.0's byte for byte, a detailed route with no violation, then the
-ECO and the swap. Its sign-off gave `SIGNOFF PASS agave_rce: 29 passed`, with the power goals met
-(62.93 mW against at most 64.0 mW, clock network 3.42 mW against at most
-4.90 mW) and every target of release 1.0 still met. The abstract and the
-four timing models of that layout are committed in `views/`, and its
-figures in `runs/signoff.csv`. `signoff run --release` and the checks of
-the hand-off views were not run on it
-([runs/2026-12-27-power-recovery.rst](runs/2026-12-27-power-recovery.rst)).
-Three attempts at the clean-checkout `make release` of commit `1ccc86e`,
-which must rebuild those views and figures, did not finish from an empty
-folder ([runs/2026-12-27-release-1.1.rst](runs/2026-12-27-release-1.1.rst)).
-The first rebuilt the layout run's files byte for byte up to the ECO and
-was cut off in the ECO when its machine was shut down. The second, on a
-machine that routes 2.7 times as slowly, gave the same figures up to the
-ECO's repair and was stopped there, since the whole run needs about 11
-hours on it. The third went on from the second's build on the same
-machine: its ECO and leakage swap printed the layout run's figures, and the
+Release 1.1 is signed off and takes release 1.0's place. From a fresh
+clone of commit `c53103f`, with `build/` linked to an empty folder,
+`make release NUM_CORES=12` ran in 3 h 41 min and gave `SIGNOFF PASS
+agave_rce: 29 passed`, then passed `signoff run --release`, the project's
+own checks and the checks of the hand-off views
+([runs/2026-12-27-release-1.1.rst](runs/2026-12-27-release-1.1.rst)). The
 abstract and the four timing models that it wrote equal those in `views/`
-byte for byte. Its `signoff run` gave `SIGNOFF PASS agave_rce: 29 passed`
-with the figures of `runs/signoff.csv`, and its own checks passed; the
-release run (`signoff run --release`, `SIGNOFF PASS` with nothing left
-out) and the checks of the hand-off views passed when run by hand on its
-build, beside make, whose own release steps had not ended. Since the third attempt did
-not start from an empty folder, it is not the clean-checkout run that the
-release asks for, and release 1.0 stays the released block until one
-passes.
+byte for byte, and its sign-off figures equal `runs/signoff.csv`. Its
+synthesis netlist is release 1.0's, byte for byte. Its `lock` check was not
+applicable, because sign-off finds the locked files relative to the
+checkout and the clone sat in a cache folder; `signoff run --only lock` on
+another clone of `c53103f`, placed where they are found, passed.
+Three earlier attempts at this run, recorded in the same file, did not
+finish from an empty folder.
 
 Open or estimated:
 
