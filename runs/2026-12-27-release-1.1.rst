@@ -106,8 +106,8 @@ the clock tree and the global route.
    leakage_swap: 2111 cells swapped to LVT, 9627 to RVT
 
 Each base stage took less time than in the first attempt (the detailed
-route 68.2 min against 78.4), and the ECO took 92 min against the layout
-run's 138. The router's peak memory was 30.1 GB, in the ECO's reroute.
+route 68.2 min against 78.4). The ECO took 98 min from its start to its
+GDS, where the layout run's ECO had taken 138. The router's peak memory was 30.1 GB, in the ECO's reroute.
 
 Both sign-off runs printed the same summary and figures line. The figures
 in the two reports differ only in the bench's simulation time (2.92 s and
