@@ -107,7 +107,8 @@ the clock tree and the global route.
 
 Each base stage took less time than in the first attempt (the detailed
 route 68.2 min against 78.4). The ECO took 98 min from its start to its
-GDS, where the layout run's ECO had taken 138. The router's peak memory was 30.1 GB, in the ECO's reroute.
+GDS, where the layout run's ECO had taken 138. The router's peak memory
+was 30.1 GB, in the ECO's reroute.
 
 Both sign-off runs printed the same summary and figures line. The figures
 in the two reports differ only in the bench's simulation time (2.92 s and
@@ -470,8 +471,9 @@ build/signoff/release-beside`` gave ``SIGNOFF PASS agave_rce: 29 passed;
 not applicable: lock, frozen, antenna, levels, faults``, with
 ``"release": true``, ``"verdict": "PASS"`` and ``not_run`` empty in its
 report, and the same printed figures as the first run. make's own
-``signoff run --release`` started at 22:04 and had not ended when this
-record was written, and its ``make check-handoff`` had not started.
+``signoff run --release`` started at 22:04 and had not ended when the
+third attempt was recorded, and its ``make check-handoff`` had not
+started; that build was not kept.
 
 Synthesis of the second attempt against release 1.0
 ----------------------------------------------------
@@ -487,8 +489,8 @@ Self-tests and notes on the layout run's build
 ----------------------------------------------
 
 While the first attempt ran, ``make checks-selftest`` and ``make notes``
-ran on the build of :doc:`2026-12-27-power-recovery`, the layout whose
-figures the README gives. That build went with the first machine, so
+ran on the build of :doc:`2026-12-27-power-recovery`, the layout run
+whose figures the release run reproduced. That build went with the first machine, so
 these lines are the only record of it. Every self-test failed its bad
 input, as it must:
 
